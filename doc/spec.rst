@@ -1,0 +1,238 @@
+Afyon-CABAC specification
+=========================
+
+Afyon-CABAC returns the exact number of bits that CABAC would spend on each
+inter candidate that the mode decision offers it. It is built on ASAP7 in two
+levels: eight copies of one hardened lane partition (``cabac_lane``) in a row,
+and a top level (``afyon_cabac``) that holds the shared logic. What is seen at
+the ports and registers is given in the *Afyon-CABAC interface*.
+
+Levels
+------
+
+=============== =============== =============== ========= =============
+Level           Module          Instances       Metal     Planned cells
+=============== =============== =============== ========= =============
+Lane partition  ``cabac_lane``  ``u_lane0`` to  M1 to M5  33,500 each
+                                ``u_lane7``
+Top             ``afyon_cabac`` 1               M1 to M7  12,000 own
+=============== =============== =============== ========= =============
+
+The lane parameter ``COPIES`` (2 to 5, planned 4) is the number of coder
+copies in a lane and the sizing parameter. The top instantiates the lanes
+without a parameter override, so the value stands as the lane's default.
+
+Clocks, resets and modes
+------------------------
+
+============ =========== =========== ============ ==============================
+Clock        Port        ``func``    ``shift``    Holds
+============ =========== =========== ============ ==============================
+``clk``      ``clk``     0.952 ns    10 ns        lanes, dispatcher, collector,
+                                                  commit, register file
+``clk_reg``  ``clk_reg`` 5.0 ns      10 ns        register port front end
+============ =========== =========== ============ ==============================
+
+The clocks are asynchronous in ``func``. Uncertainty is 29 ps for setup and
+8 ps for hold in both modes, and timing is signed off at SS (0.63 V, 100 C)
+and FF (0.77 V, 0 C) with 5% OCV. Every crossing and asynchronous input is
+bounded by ``set_max_delay`` of at most 0.952 ns.
+
+``shift`` mode has ``scan_en`` at 1 and both clocks at 100 MHz from the
+tester, in phase and timed together. Every flip-flop is a scan flip-flop, and
+every clock gate is an ICG whose test enable is ``scan_en``.
+
+``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain.
+Each is synchronized in its own domain by a two-stage reset synchronizer, and
+the logic behind it uses synchronous reset, because no ASAP7 scan flip-flop
+has an asynchronous reset. The lanes take the synchronized core reset through
+one register stage in each lane.
+
+Top level
+---------
+
+The dispatcher (``u_dispatch``) has a two-entry skid buffer on the candidate
+port, decodes the lane from the tag, keeps two credits for each lane's input
+queue and drives the forward spine roots of lanes 3 and 4. A beat for lanes 0
+to 3 goes west, one for lanes 4 to 7 east. A beat whose lane has no credit
+holds the port. Each lane returns a credit pulse when a beat leaves its input
+queue.
+
+The collector (``u_collect``) merges the return spines of lanes 3 and 4 round
+robin into a two-entry output stage. ``res_ready`` drives that stage's load
+enable directly, so a result moves on in the cycle it is taken.
+
+The commit register (``u_commit``) registers the commit port and drives the
+commit spine roots of both halves.
+
+The register file (``u_regs``) holds the registers of the interface in the
+``clk`` domain. The register port front end (``u_reg_cdc``) runs on
+``clk_reg`` and crosses into ``clk`` with a four-phase request and
+acknowledge, each level through a two-stage synchronizer. The address, write
+data and read data cross as held data, qualified by those levels.
+
+Lane partition
+--------------
+
+Ports
+~~~~~
+
+=================== ===== ===== ==================================================
+Port                Dir   Width Description
+=================== ===== ===== ==================================================
+``clk``             in    1     core clock
+``rst_n``           in    1     synchronized core reset from the top, registered
+                                once in the lane
+``lane_id``         in    3     strap, tied at the top
+``fwd_in_valid``    in    1     forward spine from the centre side
+``fwd_in_data``     in    384   the beat
+``fwd_out_valid``   out   1     forward spine to the outer neighbour
+``fwd_out_data``    out   384   from the lane's forward register
+``credit``          out   1     one-cycle pulse when a beat leaves the input queue
+``ret_in_valid``    in    1     return spine from the outer neighbour
+``ret_in_data``     in    96    a result
+``ret_in_ready``    out   1     from the return skid buffer's register
+``ret_out_valid``   out   1     return spine towards the centre
+``ret_out_data``    out   96    from the return skid buffer
+``ret_out_ready``   in    1     from the inner neighbour or the collector
+``cmt_in_valid``    in    1     commit spine from the centre side
+``cmt_in_data``     in    24    the commit
+``cmt_out_valid``   out   1     commit spine to the outer neighbour
+``cmt_out_data``    out   24    from the lane's commit register
+``release_all``     in    1     one-cycle pulse from the ``RELEASE`` register
+``hold_used``       out   3     held batches, for ``STATUS``
+``cmt_dropped``     out   1     one-cycle pulse for each dropped commit
+``scan_en``         in    1     scan shift enable
+``scan_in``         in    16    segment inputs of the 16 chains
+``scan_out``        out   16    segment outputs, 0 before stitching
+=================== ===== ===== ==================================================
+
+Every output comes from a flip-flop, and every input goes to flip-flops
+through at most a few gates (``ret_out_ready`` into the skid buffer's
+control), so one lane hop is one cycle.
+
+Units
+~~~~~
+
+================= ================== ===========================================
+Instance          Module             Job
+================= ================== ===========================================
+``u_spine``       ``cabac_spine``    forward, return and commit registers,
+                                     lane match, return skid buffer
+``u_bin0``..``3`` ``cabac_binarize`` one candidate each: up to 17 context-coded
+                                     bins and the bypass bin count
+``u_init``        ``cabac_init``     initial context set for a QP and init type
+``u_copy0``..     ``cabac_coder``    32 contexts, range and count; one bin per
+                                     cycle
+``u_store``       ``cabac_store``    two ``cabac_sram`` around
+                                     ``fakeram_256x128``
+``u_fork``        ``cabac_fork``     candidate queue, batches, fork loads, hold
+                                     bank, commit queue, forwarding, SRAM
+                                     arbiter, results
+================= ================== ===========================================
+
+Memories
+~~~~~~~~
+
+Each lane holds two ``fakeram_256x128`` (16.72 by 84 um, every pin on the left
+edge on M4, one Liberty view at TT, clock to output 218 ps, setup and hold
+50 ps). SRAM A holds contexts 0 to 15 and SRAM B contexts 16 to 31 of every
+set. Set s takes words 3s to 3s + 2 in both, where s = {depth, slot}, so 192 of
+256 words are used. Word w of a half is bits ``[128w+127:128w]`` of that half's
+384 bits (context i of the half in bits ``[24i+23:24i]``). The typical-only
+view takes a 10% derate, and every figure that rests on it is an estimate.
+The project's own simulation model of the macro replaces the word on a write,
+because the platform's model ORs each write into the old word.
+
+Contexts 0 to 4 (skip flag, merge flag, merge index) lie whole in word 0 of
+SRAM A, so the first two bins of every candidate need only word 0, and the
+third bin words 0 and 1.
+
+Coder copy
+~~~~~~~~~~
+
+A copy holds 32 contexts of 24 bits, a 9-bit range and a 16-bit count. Time
+is counted from edge E0, at which word 0 is loaded into every copy of a batch
+and each copy with a candidate takes that candidate's bin list:
+
+================= ==============================================================
+Edge              Event
+================= ==============================================================
+E0                word 0 loaded; range 510, count = bypass bins, bin 0 next
+E0 + 1            word 1 loaded; held probability of bin 0 registered
+E0 + 2            word 2 loaded; bin 0 coded; held probability of bin 1
+E0 + 1 + k        bin k − 1 coded, held probability of bin k
+================= ==============================================================
+
+The held probability of the next bin is the 6-bit value q and valMps of its
+context, taken from the updated state when it uses the same context as the
+bin being coded. The loop through the range register in one cycle is
+lps = ((range >> 5) × q >> 1) + 4, the MPS or LPS choice and the
+renormalization shift. A copy signals done once its last bin is coded and
+then holds its state and count. A batch lasts as long as its longest
+candidate. The context registers of each context sit behind their own clock
+gate, enabled by a word load that touches the context or by a bin that codes
+it.
+
+Batches, hold bank and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat for the lane enters the candidate queue (two beats) with its
+binarizer outputs registered. A batch forks one set and takes up to
+``COPIES`` queued candidates of that set, in order; it takes candidates of the
+next queued beat only if that beat has the same set and neither beat starts
+fresh. With ``COPIES`` = 4 a batch is one beat. A beat leaves the input queue,
+and the lane sends a credit, when its last candidate has been forked.
+
+A fork reads words 0, 1 and 2 of the set from both SRAMs in three consecutive
+cycles, and the copies load them one edge later. For a fresh beat the
+copies load the initial set from ``u_init`` instead. A fork whose set has a
+commit queued or being written takes all three words from the latest such
+commit's held state instead. The source is chosen once, when the fork starts,
+from the commit queue and the commit that the lane is matching in that cycle.
+
+A batch whose copies are all done moves all copies' states into a free slot
+of the hold bank in one cycle, and the copies can load the next fork at the
+same edge. If no slot is free, the batch waits in the copies and the next fork
+waits for the copies. The hold bank has two slots when ``COPIES`` is 4 and four
+otherwise, so that one kept beat and one beat being coded always fit. A beat's
+result enters the return spine once all its counts are done and all its
+batches are held.
+
+A commit is matched by tag against the held beats in the cycle after it
+reaches the lane's commit register. A commit with a winner queues a write of
+that copy's 768 bits to set {depth, tag slot}, three words on both SRAMs. A
+release queues nothing. A commit that matches no held beat is dropped and
+pulses ``cmt_dropped``. A slot is freed once every beat with a candidate in it
+has had its commit or release and its queued writes are done.
+
+Fork reads have priority over commit writes on the SRAM port. A write takes
+the free cycles one word at a time, and its data stays in the hold slot until
+its last word is written, so a fork for that set meanwhile takes the held data
+instead. Commits never wait for forks to complete beyond those three cycles,
+so a lane cannot stall on its own hold bank.
+
+Pipeline, latency and rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a lane h hops from the centre (h = 0 for lanes 3 and 4, 3 for lanes 0 and
+7), a beat of candidates with at most eight context-coded bins:
+
+============= ==================================================================
+Edge          Event
+============= ==================================================================
+0             beat taken into the dispatcher's skid buffer
+1 + h         lane's forward register
+2 + h         SRAMs sample word 0's address; binarizer outputs registered
+3 + h = E0    word 0 loaded
+4 + h, 5 + h  words 1 and 2 loaded
+5 + h to      bins 1 to 8
+12 + h
+13 + h        batch held; result in the lane's return skid buffer
+13 + 2h       return register of lane 3 or 4
+14 + 2h       collector output register, ``res_valid`` high
+============= ==================================================================
+
+The worst lane gives 20 cycles against the limit of 21. A copy is busy for
+ten cycles a batch, and each SRAM for at most six cycles of twelve (three
+reads and three writes).

@@ -1,0 +1,103 @@
+# Afyon-CABAC top level: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 12,000 cells of its own, the eight lanes aside; the ceiling is twice that
+cells = 24000
+
+# every crossing and asynchronous input within one core clock period
+[timing]
+max_delay_ns = 0.952
+
+# core clock: 1.05 GHz in function, 100 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+# register port clock: 200 MHz, asynchronous to the core; 100 MHz in scan shift
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+# drive and load at every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# candidate bus from the mode-decision block, north edge
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+# counts out to the RD cost block, south edge
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# commit in from the RD cost block, south edge
+[[timing.port]]
+name = "cmt_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+# register port, west edge, on clk_reg
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan chains at 100 MHz: 40% of the shift period outside the block
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# the top's share of the 3% static drop
+[limits]
+ir_drop_pct = 1.0
+
+# static drop judged at the slow corner, where the targets stand
+[power]
+corner = "SS"
+
+# top routes on M1 to M7
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# lane throughput: one batch every 12 cycles, from the bench's workload run
+[[goal]]
+figure = "bench_batch_cycles"
+max = 12
+
+# accept-to-counts latency without contention
+[[goal]]
+figure = "bench_latency_cycles"
+max = 21

@@ -1,0 +1,33 @@
+# Afyon-CABAC lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 33,500 cells with four coder copies; the ceiling is twice that
+cells = 67000
+
+# core clock: 1.05 GHz in function, 100 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+# 2.0% of the 3% static drop belongs to the partition, 1.0% to the top
+[limits]
+ir_drop_pct = 2.0
+
+# partitions route on M1 to M5
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# static drop judged at the slow corner, where the targets stand; each SRAM taken at 2.0 mW
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 2.0
