@@ -1,0 +1,14 @@
+# Tool commands
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_init -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+# Versions, for the content stamps of the stages that run them
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1)
+PNR_VERSION = $(shell laypnr --version 2>&1)
+SIM_VERSION = $(shell $(SIM) --version 2>&1)
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1)
