@@ -1,0 +1,90 @@
+# Afyon-CABAC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# Run the stages of one kind one after another, each with all threads
+.NOTPARALLEL: synth eq
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LANE_LEVEL := cabac_lane
+TOP_LEVEL := afyon_cabac
+RTL := $(sort $(wildcard rtl/*.v))
+
+# Content stamps
+#
+# $(call stamp,NAME,FILES,TEXT) gives the path of a stamp file that holds a
+# sum over the names and contents of FILES and over TEXT. The file is only
+# rewritten when that sum changes, so a stage that depends on it reruns when
+# its inputs change in content, and new dates on a fresh checkout rerun
+# nothing. Missing files count into the sum as missing.
+stamp = $(shell mkdir -p $(STAMPS) && \
+    sum=$$( { printf '%s\n' '$(strip $(3))'; sha256sum $(sort $(2)) 2>&1; } | sha256sum | cut -c1-64 ) && \
+    if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $(STAMPS)/$(1); fi && \
+    echo $(STAMPS)/$(1))
+
+-include flow/flow.mk
+
+# Lane synthesis
+LANE_NETLIST := $(BUILD)/$(LANE_LEVEL)/synth/$(LANE_LEVEL).v
+LANE_SYNTH_STAMP := $(call stamp,$(LANE_LEVEL).synth,$(RTL) constraints/$(LANE_LEVEL).func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(LANE_NETLIST): $(LANE_SYNTH_STAMP)
+	@echo "synth: $(LANE_LEVEL)"
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(LANE_LEVEL) $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
+
+# Top synthesis
+# The top reads the lane's slow timing view once the lane has one.
+LANE_VIEW ?= $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
+TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
+TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl tools/tools.mk $(wildcard $(LANE_VIEW)),$(SYNTH_VERSION))
+
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(wildcard $(LANE_VIEW))
+	@echo "synth: $(TOP_LEVEL)"
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(TOP_LEVEL) $(@D) $(THREADS) $(wildcard $(LANE_VIEW)) 2>&1 | tee $(@D)/synth.log
+
+# Equivalence
+# Each level proves its latest netlist against the RTL. The flow include may
+# point these at the stitched or routed netlist.
+LANE_EQ_NETLIST ?= $(LANE_NETLIST)
+TOP_EQ_NETLIST ?= $(TOP_NETLIST)
+LANE_EQ_STAMP := $(call stamp,$(LANE_LEVEL).eq,$(RTL) tools/eq.sh tools/tools.mk,$(EQUIV_VERSION) $(LANE_EQ_NETLIST))
+TOP_EQ_STAMP := $(call stamp,$(TOP_LEVEL).eq,$(RTL) tools/eq.sh tools/tools.mk,$(EQUIV_VERSION) $(TOP_EQ_NETLIST))
+
+$(BUILD)/$(LANE_LEVEL)/eq/passed: $(LANE_EQ_STAMP) $(LANE_EQ_NETLIST)
+	@echo "eq: $(LANE_LEVEL)"
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    bash tools/eq.sh $(LANE_LEVEL) $(LANE_EQ_NETLIST) $(@D) $(BUILD)/$(LANE_LEVEL)/synth/stages
+	touch $@
+
+$(BUILD)/$(TOP_LEVEL)/eq/passed: $(TOP_EQ_STAMP) $(TOP_EQ_NETLIST)
+	@echo "eq: $(TOP_LEVEL)"
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    bash tools/eq.sh $(TOP_LEVEL) $(TOP_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/stages
+	touch $@
+
+# Targets
+.PHONY: lane-synth top-synth synth lane-eq top-eq eq clean
+
+lane-synth: $(LANE_NETLIST)
+
+top-synth: $(TOP_NETLIST)
+
+synth: lane-synth top-synth
+
+lane-eq: $(BUILD)/$(LANE_LEVEL)/eq/passed
+
+top-eq: $(BUILD)/$(TOP_LEVEL)/eq/passed
+
+eq: lane-eq top-eq
+
+# Empty the build folder, which is a link, but keep the link itself
+clean:
+	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(STAMPS)

@@ -1,0 +1,62 @@
+# Afyon-CABAC top, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Tester clocks
+# Both clocks come from the tester at 100 MHz, in phase, and are timed
+# together, so chain 15 can pass from the clk_reg flops to the clk flops.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 29 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 29 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# Hold scan on
+# Every flop shifts and every clock gate is open in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+# The tester drives and samples every port with 40% of the 10 ns period
+# outside the block.
+set core_outside [at_mean_arrival clk]
+set port_outside [at_mean_arrival clk_reg]
+
+# Scan chains
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Candidate, result and commit ports
+set_input_delay {*}$core_outside -max 4000 [get_ports {cand_valid cand_data[*] res_ready cmt_valid cmt_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {cand_valid cand_data[*] res_ready cmt_valid cmt_data[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {cand_ready res_valid res_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {cand_ready res_valid res_data[*]}]
+
+# Register port
+set_input_delay {*}$port_outside -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$port_outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$port_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$port_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Asynchronous resets
+# The reset pins stay asynchronous during shift. Each feeds only the first
+# stage of its own synchronizer, so it is bounded instead of timed and gets
+# no hold check.
+
+# Bound the core reset into its synchronizer
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Bound the register port reset into its synchronizer
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]

@@ -1,0 +1,49 @@
+# Afyon-CABAC lane partition
+include = "signoff/cabac_lane.limits.toml"
+design = "designs/cabac_lane.json"
+
+[files]
+synth = "build/cabac_lane/synth/cabac_lane.v"
+def = "build/cabac_lane/place/detail.def"
+
+# Port budgets
+# Each spine hop gives an output 270 ps and an input 523 ps inside the lane,
+# as the lane's functional constraints derive, and the tester takes 40% of
+# the shift period outside.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.653]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cabac_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cabac_lane.shift.sdc"]
+
+# SRAMs, simulated by the project's own model
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the 16 chain segments after global placement; the RTL ties scan_out low"
