@@ -1,0 +1,112 @@
+# Top level settings
+
+# Outline
+#
+# The lanes stand in one row, 135.864 um wide and 122.850 um high each,
+# with 8.04 um channels between them. The channel is the nearest width to
+# the planned 8 um that keeps every lane origin on the M5 track grid, so
+# that the lanes' pins land on tracks in both orientations.
+#
+#   width  = 24 (west margin) + 8 x 135.864 + 7 x 8.04 + 6.012 (east margin)
+#          = 1173.204 um, 21,726 sites
+#   height = 8.64 (strip) + 16.20 (south band) + 122.85 (lane)
+#            + 20.25 (north band) = 167.94 um, 622 rows
+#
+# The aspect is 6.99 to 1. The strip along the south edge is 32 rows, the
+# first whole row count above 5% of the height (8.40 um). It holds no rows
+# and no cells, so the refit can cut it off without touching the lanes.
+
+set lane_count 8
+set lane_width 135.864
+set lane_height 122.850
+set channel_width 8.04
+set west_margin 24.0
+set east_margin 6.012
+set strip_height 8.64
+set south_band 16.20
+set north_band 20.25
+set die_width 1173.204
+set die_height 167.94
+set core_area {0.54 9.18 1172.664 167.40}
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    build/cabac_lane/abstract/cabac_lane.lef]
+
+foreach corner {SS TT FF} {
+    set corner_libs($corner) {}
+    foreach vt {LVT SLVT} {
+        lappend corner_libs($corner) \
+            [glob $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib.gz] \
+            [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz] \
+            [glob $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_*.lib.gz] \
+            [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz] \
+            [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    }
+    lappend corner_libs($corner) build/cabac_lane/abstract/cabac_lane_$corner.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*}
+
+# Design
+set netlist build/afyon_cabac/synth/afyon_cabac.v
+set sdc_file constraints/afyon_cabac.func.sdc
+
+# Floorplan
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_row_width 14.0
+
+# Lanes 0 to 3 are mirrored so that every lane's inner side, where its
+# spine inputs enter, faces the centre. Channel rows are narrower than the
+# minimum row width and are removed, so the channels carry only wires.
+set lane_master cabac_lane
+set lane_halo 1.08
+
+# Pins, each group spread over the given share of its edge from west to
+# east or from south to north. West and east pins stay at least 12 um
+# above the south edge, so that they keep their place when the strip goes.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set north_pins {
+    {0.41 0.59 {cand_valid cand_data* cand_ready}}
+}
+set south_pins {
+    {0.45 0.55 {res_valid res_data* res_ready cmt_valid cmt_data*}}
+}
+set west_pins {
+    {0.10 0.18 {scan_en scan_in*}}
+    {0.22 0.46 {rst_reg_n clk_reg reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}}
+    {0.495 0.505 {clk}}
+    {0.54 0.55 {rst_n}}
+}
+set east_pins {
+    {0.10 0.18 {scan_out*}}
+}
+
+# Power grid
+set pdn_pin_layers {M7}
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
+set m6_m7_cut_pitch 0.078
+
+# Placement
+set place_density 0.60
+set routing_layers M1-M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_chain_count 16
+set scan_clock_order {clk_reg clk}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_no_tail_pattern {*stage1*}
+set scan_order_file flow/scan/afyon_cabac.chains

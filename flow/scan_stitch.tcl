@@ -1,0 +1,296 @@
+# Scan chain stitching
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set out_dir $::env(BUILD_DIR)/place
+if {[info exists ::env(SCAN_ORDER_FILE)]} {
+    set scan_order_file $::env(SCAN_ORDER_FILE)
+}
+
+foreach file $lef_files {
+    read_lef $file
+}
+foreach file $corner_libs(SS) {
+    read_liberty $file
+}
+read_db $out_dir/global.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_en [$block findNet scan_en]
+
+# Follow a clock pin back through gates and buffers to its port
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return ""
+            }
+            set next [lindex $inputs 0]
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Centre of an instance in microns
+proc centre {inst} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+# Order a group of flops up its west half and down its east half
+proc u_order {names} {
+    global location
+    set by_x [lsort -real -index 1 [lmap name $names {list $name {*}$location($name)}]]
+    set half [expr {[llength $by_x] / 2}]
+    set up [lsort -real -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+    return [lmap entry [concat $up $down] {lindex $entry 0}]
+}
+
+# Move a synchronizer first stage away from the end of a segment
+proc safe_tail {names} {
+    global scan_no_tail_pattern
+    for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $scan_no_tail_pattern [lindex $names $index]]} {
+            set tail [lindex $names $index]
+            return [concat [lreplace $names $index $index] [list $tail]]
+        }
+    }
+    error "every flop of a segment is a synchronizer first stage"
+}
+
+# Collect the scan flops by clock
+set flop_names {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set port [clock_port [$inst findITerm CLK]]
+    if {[lsearch -exact $scan_clock_order $port] < 0} {
+        error "flop $name is clocked from '$port', which is no scan clock"
+    }
+    set domain($name) $port
+    set location($name) [centre $inst]
+    lappend flop_names $name
+}
+foreach clock $scan_clock_order {
+    set members($clock) {}
+}
+foreach name $flop_names {
+    lappend members($domain($name)) $name
+}
+foreach clock $scan_clock_order {
+    puts "scan flops on $clock: [llength $members($clock)]"
+}
+
+# Reuse the committed order when it holds exactly these flops
+set chains {}
+if {[file exists $scan_order_file]} {
+    set stored {}
+    set current -1
+    set handle [open $scan_order_file]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[regexp {^chain (\d+)$} $line -> current]} {
+            lappend stored {}
+            continue
+        }
+        lset stored $current [concat [lindex $stored $current] [list $line]]
+    }
+    close $handle
+    set stored_names [lsearch -all -inline -not -exact [concat {*}$stored] lockup]
+    if {[llength $stored] == $scan_chain_count
+        && [lsort $stored_names] eq [lsort $flop_names]} {
+        set chains $stored
+        puts "scan order: reused $scan_order_file"
+    } else {
+        puts "scan order: $scan_order_file does not match the netlist, ordering anew"
+    }
+}
+
+# Order anew in stripes from west to east. Where a second clock leads the
+# last chain, that chain takes the westmost stripe behind its lockup latch.
+if {[llength $chains] == 0} {
+    set total [llength $flop_names]
+    set share [expr {int(ceil(double($total) / $scan_chain_count))}]
+    set head_clock [lindex $scan_clock_order 0]
+    set body_clock [lindex $scan_clock_order end]
+    set body [lmap entry [lsort -real -index 1 [lmap name $members($body_clock) {
+        list $name {*}$location($name)}]] {lindex $entry 0}]
+    set stripes $scan_chain_count
+    set final {}
+    if {$head_clock ne $body_clock} {
+        set head $members($head_clock)
+        set final [concat [safe_tail [u_order $head]] [list lockup]]
+        set last_share [expr {max(0, $share - [llength $head])}]
+        if {$last_share > 0} {
+            set final [concat $final [safe_tail [u_order [lrange $body 0 [expr {$last_share - 1}]]]]]
+        }
+        set body [lrange $body $last_share end]
+        incr stripes -1
+    }
+    set chains {}
+    set remaining [llength $body]
+    for {set chain 0} {$chain < $stripes} {incr chain} {
+        set size [expr {int(ceil(double($remaining) / ($stripes - $chain)))}]
+        set part [lrange $body 0 [expr {$size - 1}]]
+        set body [lrange $body $size end]
+        incr remaining -$size
+        if {[llength $part]} {
+            set part [safe_tail [u_order $part]]
+        }
+        lappend chains $part
+    }
+    if {$stripes < $scan_chain_count} {
+        lappend chains $final
+    }
+
+    file mkdir [file dirname $scan_order_file]
+    set handle [open $scan_order_file w]
+    puts $handle "# Scan chain order of $level, written by flow/scan_stitch.tcl from placement; later layouts reuse it"
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        puts $handle "chain $chain"
+        foreach name [lindex $chains $chain] {
+            puts $handle $name
+        }
+    }
+    close $handle
+    puts "scan order: wrote $scan_order_file"
+}
+
+# Give an output pin a net, creating one if it drives nothing
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove ties and buffers left driving nothing
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        set next NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Stitch each chain between its scan_in port and the sinks that port fed
+set linked 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set elements [lindex $chains $chain]
+    if {[llength $elements] == 0} {
+        continue
+    }
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set head_net [$scan_in getNet]
+    set sinks {}
+    foreach iterm [$head_net getITerms] {
+        lappend sinks $iterm
+        $iterm disconnect
+    }
+    set out_port NULL
+    if {[llength $sinks] == 0} {
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+    }
+
+    set net $head_net
+    set previous NULL
+    foreach name $elements {
+        if {$name eq "lockup"} {
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_$chain"]
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set box [$previous getBBox]
+            $latch setLocation [$box xMax] [$box yMin]
+            $latch setPlacementStatus PLACED
+            set net [output_net [$latch findITerm Q] "scan_lockup_${chain}_q"]
+            set previous $latch
+            continue
+        }
+        set inst [$block findInst $name]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [output_net [$inst findITerm QN] "scan_link_${chain}_$linked"]
+        set previous $inst
+        incr linked
+    }
+
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    if {$out_port ne "NULL"} {
+        set old_net [$out_port getNet]
+        $out_port disconnect
+        $out_port connect $net
+        remove_dead_drivers $old_net
+    }
+    puts "chain $chain: [llength $elements] elements"
+}
+
+# Check that no scan input is left on the enable
+set loose 0
+foreach iterm [$scan_en getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        incr loose
+    }
+}
+if {$loose} {
+    error "$loose scan inputs are still tied to scan_en"
+}
+
+write_db $out_dir/stitch.odb
+write_def $out_dir/stitch.def
