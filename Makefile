@@ -40,15 +40,18 @@ $(LANE_NETLIST): $(LANE_SYNTH_STAMP)
 	$(SYNTH) tools/synth.tcl $(LANE_LEVEL) $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
 
 # Top synthesis
-# The top reads the lane's slow timing view once the lane has one.
-LANE_VIEW ?= $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
+# The top is synthesized against the lane's slow timing view, which the lane's
+# layout writes, so the lane is placed before the top is synthesized.
+LANE_VIEW := $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
 TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
-TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl tools/tools.mk $(wildcard $(LANE_VIEW)),$(SYNTH_VERSION))
+TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl tools/tools.mk $(LANE_VIEW),$(SYNTH_VERSION))
 
-$(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(wildcard $(LANE_VIEW))
+$(LANE_VIEW): $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef ;
+
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(LANE_VIEW)
 	@echo "synth: $(TOP_LEVEL)"
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(TOP_LEVEL) $(@D) $(THREADS) $(wildcard $(LANE_VIEW)) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) tools/synth.tcl $(TOP_LEVEL) $(@D) $(THREADS) $(LANE_VIEW) 2>&1 | tee $(@D)/synth.log
 
 # Equivalence
 # Each level proves its latest netlist against the RTL. The flow include may
