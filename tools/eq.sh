@@ -87,6 +87,42 @@ if grep -q "output .*scan_out" in/net.v; then
     exit 3
 fi
 
+# Tie the lanes' scan inputs on both sides at the top
+# Stitching rewires them from the RTL's chain to the placed order. With
+# scan_en held at 0 they reach no register, but as pins of the boxes they
+# would still be compared.
+if [ "$level" = afyon_cabac ]; then
+    for design in in/ref.v in/net.v; do
+        python3 - "$design" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+out = []
+position = 0
+for instance in re.finditer(r"\bcabac_lane\s+\\?[\w.\[\]]+\s*\(", text):
+    start = text.find(".scan_in(", instance.end())
+    if start < 0:
+        continue
+    depth = 0
+    for index in range(start + len(".scan_in"), len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                break
+    out.append(text[position:start])
+    out.append(".scan_in(16'b0)")
+    position = index + 1
+out.append(text[position:])
+open(path, "w").write("".join(out))
+print(f"eq: tied the lane scan inputs in {path}")
+PYTHON
+    done
+fi
+
 # Take the synthesis stages as hints
 hints=""
 if [ -n "$stages" ] && [ -d "$stages" ]; then
