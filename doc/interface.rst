@@ -354,7 +354,7 @@ The register port uses a four-phase handshake on ``clk_reg``:
 #. The requester drops ``reg_req``.
 #. The block drops ``reg_ack``. A new request may start once ``reg_ack`` is 0.
 
-An access takes about 14 ``clk_reg`` cycles. ``reg_rdata`` holds its value
+An access takes about 7 ``clk_reg`` cycles at the 200 MHz and 1.05 GHz clocks. ``reg_rdata`` holds its value
 until the next access.
 
 Resets
@@ -376,12 +376,16 @@ Reset         Minimum low time     Effect
                                    are 0 from the third rising edge of
                                    ``clk`` after ``rst_n`` falls until the
                                    reset ends; commits are ignored.
-``rst_reg_n`` 4 ``clk_reg`` cycles Every register in the ``clk_reg`` domain
-                                   is cleared: ``reg_ack`` is 0 from the
+``rst_reg_n`` 4 ``clk_reg`` cycles Every control register in the
+                                   ``clk_reg`` domain is cleared: ``reg_ack`` is 0 from the
                                    third ``clk_reg`` edge, and a request in
                                    progress is abandoned. A write in
                                    progress may or may not take effect.
 ============= ==================== =========================================
+
+A transfer that completes at one of the first three rising edges of ``clk``
+after ``rst_n`` falls may be lost, because the synchronizer takes that long to
+reach the logic.
 
 The core reset ends at the third rising edge of ``clk`` after ``rst_n``
 rises. ``cand_ready`` can be 1 from that edge on, and a commit presented for
@@ -392,8 +396,11 @@ The register port reset ends at the third rising edge of ``clk_reg`` after
 
 While ``rst_n`` is low, the register port takes no access: a request waits,
 without ``reg_ack``, until the core has left reset, and is then served. A
-request that was in progress when ``rst_n`` fell is served again after the
+write that was in progress when ``rst_n`` fell is performed again after the
 reset, so a write to a clear-on-write counter clears it after the reset too.
+A read that was in progress returns the value read before the reset, or, if
+it had not been performed yet, the value after the reset. Both resets must be
+asserted at power-up.
 While ``rst_reg_n`` is low, the ``clk`` domain finishes its part of an access
 in progress and then waits for the next request.
 

@@ -63,7 +63,7 @@ robin into a two-entry output stage. ``res_ready`` drives that stage's load
 enable directly, so a result moves on in the cycle it is taken.
 
 The commit register (``u_commit``) registers the commit port and drives the
-commit spine roots of both halves.
+commit spine root of the half that holds the commit's lane.
 
 The register file (``u_regs``) holds the registers of the interface in the
 ``clk`` domain. The register port front end (``u_reg_cdc``) runs on
@@ -158,21 +158,29 @@ and each copy with a candidate takes that candidate's bin list:
 ================= ==============================================================
 Edge              Event
 ================= ==============================================================
-E0                word 0 loaded; range 510, count = bypass bins, bin 0 next
-E0 + 1            word 1 loaded; held probability of bin 0 registered
-E0 + 2            word 2 loaded; bin 0 coded; held probability of bin 1
-E0 + 1 + k        bin k − 1 coded, held probability of bin k
+E0                word 0 loaded; range 510, count = bypass bins
+E0 + 1            word 1 loaded; bin 0's context updated, its LPS table held
+E0 + 2            word 2 loaded; bin 0 coded; bin 1's context updated
+E0 + 1 + k        bin k − 1 coded; bin k's context updated, its table held
 ================= ==============================================================
 
-The held probability of the next bin is the 6-bit value q and valMps of its
-context, taken from the updated state when it uses the same context as the
-bin being coded. The loop through the range register in one cycle is
-lps = ((range >> 5) × q >> 1) + 4, the MPS or LPS choice and the
-renormalization shift. A copy signals done once its last bin is coded and
-then holds its state and count. A batch lasts as long as its longest
-candidate. The context registers of each context sit behind their own clock
-gate, enabled by a word load that touches the context or by a bin that codes
-it.
+Because the bin values are known when the batch starts, the context states
+never depend on the range. The copy therefore runs its probability stage one
+cycle ahead of the range loop: it reads the context of the next bin, writes
+its update and registers the eight LPS values for the eight possible values of
+``range[7:5]``, with a flag for whether the bin is the MPS. The range loop is
+then an 8:1 choice from that table, the MPS subtraction or the LPS
+renormalization, and the count addition. The range is kept as range − 256.
+The first bin's context (a skip flag context) lies in word 0, and the
+contexts of the second bin lie in words 0 and 1, which is why the context
+layout above is part of the timing plan.
+
+A copy signals done once its last bin is coded, and not before word 2 is
+loaded, and then holds its state and count. A batch lasts as long as its
+longest candidate. The context registers of each context sit behind their own
+clock gate, enabled by a word load that touches the context or by a bin that
+codes it. A load wins over a bin update of the same context in one cycle,
+which the fork order never produces.
 
 Batches, hold bank and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
