@@ -36,5 +36,5 @@ report_design_area
 write_db $out_dir/detail.odb
 write_def $out_dir/detail.def
 
-# Write the netlist for the equivalence proof, without the taps
-write_verilog -remove_cells [get_lib_cells TAPCELL*] $out_dir/detail.v
+# Write the netlist for the equivalence proof
+write_verilog $out_dir/detail.v

@@ -20,6 +20,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution [expr {$level eq "cabac_lane" ? 0.1 : 0.5}] \
+save_image -resolution [expr {$level eq "cabac_lane" ? 0.2 : 0.5}] \
     -display_option {Tracks/Pref false} $image
 puts "picture: $image"
