@@ -143,7 +143,10 @@ The bins of a candidate are coded in VVC's syntax order:
 #. For AMVP, ``inter_pred_idc``. If ``dirctx`` is 7, one bin with context
    ``dir[5]`` (0 for list 0, 1 for list 1). Otherwise the first bin uses
    ``dir[dirctx]`` (1 for bi-prediction), and for one list a second bin with
-   ``dir[5]`` follows (0 for list 0, 1 for list 1).
+   ``dir[5]`` follows (0 for list 0, 1 for list 1). VVC allows no
+   bi-prediction in a CU with width plus height of 12. A bi-predicted
+   candidate with ``dirctx`` 7 codes the one bin with value 0 and then the
+   fields of both lists.
 #. For each list that the candidate uses, list 0 first:
    ``ref_idx_lX`` as a truncated Rice code (``refX`` ones, then a zero unless
    ``lastX`` is 1; no bins at all when ``refX`` is 0 and ``lastX`` is 1), bins 0
@@ -339,7 +342,7 @@ Address Name          Access Reset     Fields
 ======= ============= ====== ========= ============================================
 
 RC counters count up by one for each event, wrap at 2\ :sup:`32`, and any
-write clears them. An event in the same cycle as the clearing write is lost.
+write clears them. A read leaves them unchanged. Reserved bits read 0. An event in the same cycle as the clearing write is lost.
 A register write takes effect in the ``clk`` domain before ``reg_ack`` rises.
 
 Register port handshake

@@ -20,7 +20,18 @@ Top             ``afyon_cabac`` 1               M1 to M7  12,000 own
 
 The lane parameter ``COPIES`` (2 to 5, planned 4) is the number of coder
 copies in a lane and the sizing parameter. The top instantiates the lanes
-without a parameter override, so the value stands as the lane's default.
+without a parameter override, so the value stands as the lane's default. It
+is 4: the first synthesis gave 36,980 cells a lane and 6,557 for the top,
+302,397 in all. Two copies would come 1% nearer the 280,000 of the estimate,
+but miss the latency limit (see the sizing record under ``runs/``).
+
+Two figures of the requirements leave room that the block fills as follows.
+A context set holds 32 contexts, and the syntax elements that the binarizer
+codes use 16 of VVC's. The other 16 are reserved: they are initialized,
+forked, held and written back like the others, and no bin codes them. A
+candidate has 88 bits, which hold VVC's four 18-bit MVDs only if each
+reference list has at most eight active entries, so the block supports at
+most eight (the *Afyon-CABAC interface*, "Beat layout").
 
 Clocks, resets and modes
 ------------------------
@@ -220,6 +231,16 @@ its last word is written, so a fork for that set meanwhile takes the held data
 instead. Commits never wait for forks to complete beyond those three cycles,
 so a lane cannot stall on its own hold bank.
 
+With ``COPIES`` other than 4 a beat can span two batches. The fork then keeps
+the beat's starting set in a snapshot register, and the later batch loads
+from it, so both halves of a beat code from the same set. A following beat
+joins such a batch only if no write to that set was matched since the
+snapshot. The lane keeps up to four result records, and a fork waits while
+all four are in use. The ``RELEASE`` register releases the beats that are
+held at that edge; with ``COPIES`` other than 4, a beat whose second batch is
+still in the copies keeps that batch pending, and a later commit whose winner
+was in the released batch writes nothing.
+
 Pipeline, latency and rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -241,6 +262,135 @@ Edge          Event
 14 + 2h       collector output register, ``res_valid`` high
 ============= ==================================================================
 
-The worst lane gives 20 cycles against the limit of 21. A copy is busy for
+The worst lane gives 20 cycles against the limit of 21, as the testbench's
+workload run measures (``FIGURE latency_cycles 20``). With ``COPIES`` at 2 or
+3 every beat takes two batches, and the latency is 24 + 2h cycles, so only
+``COPIES`` of 4 or 5 meet the limit. A copy is busy for
 ten cycles a batch, and each SRAM for at most six cycles of twelve (three
 reads and three writes).
+
+Floorplan
+---------
+
+The block is a row of eight lanes, about 7 to 1. Candidates enter at the
+north edge and results leave and commits enter at the south edge, so the
+forward spine runs in a north band and the return and commit spines in a
+south band. The dispatcher and the collector sit between ``u_lane3`` and
+``u_lane4``, so no lane is more than three hops from the centre. Lanes 0 to 3
+are mirrored (MY), so that every lane's inner side faces the centre and one
+pin plan serves all eight.
+
+The lane's core holds its synthesized cells after the scan swap, with taps,
+(7,036 um2 for 36,978 cells) and its two SRAMs (2,809 um2) at 60%
+utilization, which is 16,408 um2. Its width W and height H (die, with a
+0.54 um inset to the core on each side) are chosen so that the top comes out
+at 7 to 1:
+
+* top width = 24 (west margin) + 8 W + 7 × 8.04 (channels) + 6 (east margin)
+* top height = 20.25 (north band) + H + 16.2 (south band) + 8.64 (strip)
+
+================================ ========================= ================
+Item                             Value                     Limit or plan
+================================ ========================= ================
+Lane die                         135.864 × 122.850 um      about 128 × 114
+Lane core utilization (set)      60%                       starts at 60%
+Lane utilization after placement 62.1% (run 3)             at most 66%
+Channel between lanes            8.04 um                   at most 12 um
+Top die                          1,173.204 × 167.940 um    about 7 to 1
+Aspect                           6.99 to 1
+South strip for the refit        8.64 um (5.14%), no rows  5% of the height
+================================ ========================= ================
+
+The lane width is 2,516 placement sites, a count that keeps a pin on an M5
+track when the lane is mirrored, and the channel of 8.04 um is the nearest
+width to the planned 8 um that keeps every lane origin on that grid. The
+strip is 32 whole rows, the first row count above 5% of the height. The
+top's core starts above it, so it holds no rows and no cells, and the refit
+cuts it off without touching a lane.
+
+Inside a lane the two SRAMs stand back to back in the middle, SRAM A to the
+west with its pins facing west (R0) and SRAM B to the east facing east (MY),
+with a halo of 2.16 um. The context slices 0 to 15 of the copies and hold
+slots gather on SRAM A's side and 16 to 31 on SRAM B's side. The forward
+spine, the lane match and the binarizers take the north strip, the return and
+commit stages the south strip.
+
+Pins
+~~~~
+
+In the lane's own frame, west is the inner side.
+
+====== ============================================================================
+Edge   Lane pins
+====== ============================================================================
+North  control pins (``credit``, ``hold_used``, ``cmt_dropped``, ``release_all``,
+       ``rst_n``, ``lane_id``) at the inner end, ``fwd_in_*`` over the west part,
+       ``clk`` in the middle, ``fwd_out_*`` over the east part
+South  ``ret_out_*`` and ``cmt_in_*`` over the west part, ``scan_*`` in the
+       middle, ``ret_in_*`` and ``cmt_out_*`` over the east part
+====== ============================================================================
+
+Bus bits ascend in the same direction on every edge, so spine wires between
+neighbours never cross. Vertical pins are on M5 and horizontal ones on M4.
+
+At the top, ``cand_*`` stand on the north edge, ``res_*`` and ``cmt_*`` on
+the south edge, ``clk``, ``clk_reg``, the resets, ``reg_*``, ``scan_in`` and
+``scan_en`` on the west edge at least 12 um above the south edge, and
+``scan_out`` on the east edge.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every spine hop starts at a flip-flop in one lane (or in the top's centre
+logic), crosses an 8 um channel and ends at a flip-flop in the next lane
+within one cycle. Of the 952 ps, 29 ps go to setup uncertainty, 120 ps to the
+skew between the partitions' clock trees and 10 ps to the channel wire, which
+leaves 793 ps inside the two partitions. An output comes straight from a
+flip-flop and gets 270 ps; an input, which may pass the enable logic of a
+skid buffer or queue, gets 523 ps. The budgets outside the lane's ports are
+therefore 400 ps on inputs (952 − 29 − 523) and 653 ps on outputs
+(952 − 29 − 270). The straps, the reset stage, the register file links and
+the scan segments take the same budgets. In shift mode every lane port gets
+4.0 ns.
+
+The top's scan ports, which the specification budgets only in shift mode,
+take 381 ps (40% of the period) in function mode, and the top's functional
+ports take 4.0 ns in shift mode.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters on the west edge and runs on an M6 and M7 trunk to the centre
+of the die, where a balanced tree serves the eight lane clock pins (middle of
+each lane's north edge) and the top's own registers. Port budgets count from
+the mean clock arrival at the registers, so the insertion delay does not eat
+them, but the port registers must sit within 5% of the period (48 ps) of that
+mean. Skew across the hierarchy, top and lane registers together, is at most
+120 ps. ``clk_reg`` has its own small tree in the west margin.
+
+Power grid
+~~~~~~~~~~
+
+The lane has M1 and M2 followpins, M5 straps and its supply pins on M5, and
+reaches its SRAMs' M4 pins from M5. The plan's M4 straps were left out,
+because the grid builder cannot place the rail vias from M2 to M5 under
+parallel M4 straps. The top adds M6 and M7 straps over the lanes and
+channels, joins the lanes' M5 pins from M6, and has its own supply pins on
+M7. The static drop limit of 3% at SS (18.9 mV of 0.63 V) is shared as 2.0%
+(12.6 mV) in a lane and 1.0% (6.3 mV) at the top, because the drops add. Each
+SRAM is taken at 2.0 mW.
+
+Scan
+~~~~
+
+There are 16 chains. Chain c enters at ``scan_in[c]`` on the west edge,
+passes the top's share of flip-flops, then segment c of every lane from lane
+0 to lane 7, and leaves at ``scan_out[c]`` on the east edge. Every plain
+flip-flop is swapped for its scan twin (SDFH) after the floorplan, and the
+chains are stitched by location after global placement. Their order is kept
+in ``flow/scan/LEVEL.chains``, which later layouts (the refit included) reuse
+while it names exactly the netlist's flip-flops. No chain ends on a
+synchronizer's first stage. The ``clk_reg`` flip-flops form the head of chain
+15, joined to its ``clk`` part by a lockup latch. Equivalence proofs hold
+``scan_en`` at 0 and leave the scan outputs, and the lanes' scan inputs at
+the top, out of the comparison.
