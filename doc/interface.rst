@@ -172,21 +172,75 @@ a 10-bit ``p0`` and a 14-bit ``p1`` (VVC's pStateIdx0 and pStateIdx1), 24 bits
 in all, stored as ``{p1, p0}`` with ``p0`` in the low bits. The set is 768
 bits, context *i* in bits ``[24i+23:24i]``.
 
-======= ============== =============== ====================== ========
-Index   Name           initValue type 0 initValue types 1 / 2  shiftIdx
-======= ============== =============== ====================== ========
-0 to 2  ``skip[0..2]`` 0, 26, 28        57, 59, 45 / 57, 60, 46 5, 4, 8
-3       ``merge_flag`` 26               21 / 6                 4
-4       ``merge_idx``  34               20 / 18                4
-5, 6    ``ref[0..1]``  35, 35           20, 35 / 5, 35         0, 4
-7       ``mvp``        42               34 / 34                12
-8       ``gt0``        14               44 / 51                9
-9       ``gt1``        45               43 / 36                5
-10-15   reserved       35               35 / 35                0
-16-21   ``dir[0..5]``  35 (all)         7, 6, 5, 12, 4, 40 /   0, 0, 1,
-                                        14, 13, 5, 4, 3, 40    4, 4, 0
-22-31   reserved       35               35 / 35                0
-======= ============== =============== ====================== ========
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - initValue, type 0
+     - initValue, type 1
+     - initValue, type 2
+     - shiftIdx
+   * - 0 to 2
+     - ``skip[0..2]``
+     - 0, 26, 28
+     - 57, 59, 45
+     - 57, 60, 46
+     - 5, 4, 8
+   * - 3
+     - ``merge_flag``
+     - 26
+     - 21
+     - 6
+     - 4
+   * - 4
+     - ``merge_idx``
+     - 34
+     - 20
+     - 18
+     - 4
+   * - 5, 6
+     - ``ref[0..1]``
+     - 35, 35
+     - 20, 35
+     - 5, 35
+     - 0, 4
+   * - 7
+     - ``mvp``
+     - 42
+     - 34
+     - 34
+     - 12
+   * - 8
+     - ``gt0``
+     - 14
+     - 44
+     - 51
+     - 9
+   * - 9
+     - ``gt1``
+     - 45
+     - 43
+     - 36
+     - 5
+   * - 10 to 15
+     - reserved
+     - 35
+     - 35
+     - 35
+     - 0
+   * - 16 to 21
+     - ``dir[0..5]``
+     - 35 each
+     - 7, 6, 5, 12, 4, 40
+     - 14, 13, 5, 4, 3, 40
+     - 0, 0, 1, 4, 4, 0
+   * - 22 to 31
+     - reserved
+     - 35
+     - 35
+     - 35
+     - 0
 
 The initValues and shiftIdx values are VVC's (ITU-T H.266, clause 9.3.2.2,
 tables for the syntax elements named). Reserved contexts complete the 32 of the
@@ -222,9 +276,9 @@ set after its last bin.
 Result layout
 -------------
 
-========== ============================================================
-Bits       Field
-========== ============================================================
+=========== ============================================================
+Bits        Field
+=========== ============================================================
 ``[15:0]``  count of candidate 0
 ``[31:16]`` count of candidate 1
 ``[47:32]`` count of candidate 2
@@ -234,7 +288,7 @@ Bits       Field
 ``[87:85]`` lane that coded the beat
 ``[88]``    1 if the beat started fresh
 ``[95:89]`` reserved, 0
-========== ============================================================
+=========== ============================================================
 
 Commit layout
 -------------

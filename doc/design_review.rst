@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan against the requirements added cases S1 to S5. The table keeps each
+failing case, its severity, the fix now in the specification and the test or
+run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``), or runs recorded under ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the first plan
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Lane 4 under sustained load: commits served in port order behind
+       forks. A's write waits for C's fork, which waits for the slot that A's
+       write frees, so the lane and the candidate port stop for good.
+     - serious
+     - Commits never wait for forks. A beat sees every commit taken no later
+       than itself (*Afyon-CABAC interface*, "Ordering and outcomes").
+     - ``workload`` (eight lanes under load, commits at and past the deadline, no lane stalls, every count checked); ``commits`` (hold bank full)
+   * - R2
+     - Lane 0 at one beat every 12 cycles with commits 12 cycles after the
+       counts: a fork needed a free slot, giving about 18 cycles a batch.
+     - serious
+     - The move into the hold bank is gated, not the fork. A finished batch
+       waits in the copies. The commit deadline for full rate is stated.
+     - ``workload`` (each lane alone at commit delays up to the deadline, ``FIGURE batch_cycles 12``)
+   * - R3
+     - Lane 0 idle, a commit to set S and the next beat for S in the same
+       cycle: the fork waited for the writes, 22 to 23 cycles of latency.
+     - serious
+     - A fork whose set has a commit queued or being written takes that
+       commit's held data for all three words.
+     - ``forward`` (commit then dependent beat at gaps 0 to 6 on lanes 0 and 7, latency at most 21 asserted)
+   * - R4
+     - A beat held in the dispatcher for lack of credit sees a commit that was
+       taken after it.
+     - minor
+     - The outcome is stated instead of the order. A commit taken after the
+       beat, before its fork, may or may not be seen. A lane without credit
+       holds the candidate port.
+     - ``forward`` (commit taken after the beat, either state accepted); ``lanes`` (lane without credit holds the port)
+   * - R5
+     - The header had no init type, so a set initialized for the other inter
+       slice type started wrong (general_merge_flag 21 against 6, preCtxState
+       85 against 97 at QP 22).
+     - serious
+     - A 2-bit init type in the header selects the table.
+     - ``traffic`` (every QP with every init type); the model's own checks (preCtxState 85 and 97 at QP 22)
+   * - R6
+     - Stitching by location ends lane 7's segment on another flop in the
+       refit, so ``scan_out`` differs from the base and the proof fails.
+     - serious
+     - The chain order is a committed file that later layouts reuse. Proofs
+       hold ``scan_en`` at 0 and leave the scan outputs out.
+     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the placed netlists with ``scan_en`` at 0. The refit is not built yet.
+   * - R7
+     - IR drop judged at TT. A grid at 81% of its limit at TT is 1.23 times
+       over it at SS.
+     - serious
+     - Power and IR are judged at SS. The 3% is shared as 2.0% in a lane and
+       1.0% at the top.
+     - The limits files (``[power] corner``, ``ir_drop_pct`` 2.0 and 1.0). Sign-off's ``ir`` check has not run yet: neither level is routed.
+   * - R8
+     - A registered ``res_ready`` takes a result twice, or halves the port's
+       rate below the 0.67 results a cycle that eight lanes need.
+     - serious
+     - ``res_ready`` drives the output stage's load enable directly, outputs
+       still come from flip-flops.
+     - ``backpressure`` (``res_ready`` random and toggling every cycle, backlog drained at full rate)
+   * - R9
+     - A bi-predicted AMVP candidate has 17 context-coded bins, but only bins 1
+       to 8 were coded.
+     - serious
+     - The binarizer emits up to 17 bins, and a batch lasts as long as its
+       longest candidate.
+     - ``traffic`` (1 to 17 bins against the model)
+   * - R10
+     - No clock structure to hold 120 ps of skew from a west clock pin to
+       eight lanes.
+     - serious
+     - M6 and M7 trunk from the west pin to the centre, then a balanced tree.
+       Port budgets count from the mean arrival.
+     - Clock plan in the *Afyon-CABAC specification*. The trees and the flat skew measurement are not built yet.
+   * - R11
+     - ``COPIES`` other than 4 coded nothing with the fifth copy, or left the
+       fourth candidate without a count.
+     - serious
+     - A batch takes up to ``COPIES`` queued candidates of one set, so every
+       value from 2 to 5 codes real candidates.
+     - ``tests/run_copies.sh`` (the ``traffic``, ``commits`` and other runs at ``COPIES`` 2, 3 and 5); the sizing record under ``runs/``
+   * - R12
+     - Taking the refit strip out of the lanes left 277 um2 for repair and cut
+       the M4 tracks past the SRAMs.
+     - minor
+     - The top's south band holds the strip from the start. The lanes are the
+       same in both revisions.
+     - ``make check-floorplan`` (refit strip 5.14% of the height, no rows in it). The refit is not built yet.
+   * - S1
+     - Both slots full, batch C waits in the copies while its result leaves.
+       C's commit finds no slot and is dropped, and C later takes a slot that
+       is never freed.
+     - serious
+     - A beat's result leaves only once all its batches are held, so a commit
+       can only come for a held beat.
+     - ``commits`` (hold bank full, finished batch waits in the copies, commits in every order)
+   * - S2
+     - A commit arriving during a fork: word 0 came from the SRAM and words 1
+       and 2 from the commit, a set that never existed.
+     - serious
+     - The fork chooses its source once, when it starts. Fork reads are three
+       consecutive cycles ahead of any write.
+     - ``forward`` (commit taken after the beat, two commits one cycle apart: the beat sees the whole old or the whole new set)
+   * - S3
+     - A CU of four beats whose winner is chosen after all counts: beats 1 and
+       2 fill the bank, beat 3 waits, beat 4 never forks, and the candidate
+       port stops.
+     - serious
+     - The sender must commit or release a beat before it waits for a third
+       result of the lane. The bank holds one kept beat and one being coded
+       at every ``COPIES`` (two slots at 4, four otherwise).
+     - ``traffic`` (a CU of five beats keeps the best and releases the loser)
+   * - S4
+     - Commit writes delayed forks by one cycle, so a lane fell to 12.5 cycles
+       a batch at a commit delay within the deadline.
+     - serious
+     - Fork reads have priority over writes, and the held data is forwarded
+       meanwhile. The deadline is measured over every delay up to it.
+     - ``workload`` (each lane alone, commit delay swept up to the deadline, 12 cycles a batch at every delay)
+   * - S5
+     - The header and candidates lacked the list lengths and CU-dependent
+       context selections, so equal beats could need different counts.
+     - serious
+     - All 384 bits are laid out, with last-index flags and the skip and
+       direction context selections. Reference lists are limited to eight
+       entries to fit.
+     - ``traffic`` (every field and kind against the model); *Afyon-CABAC interface*, "Beat layout"
