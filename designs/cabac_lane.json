@@ -55,7 +55,7 @@
       "+test=workload"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane3"
   },
   "spec": "doc/spec.rst",
   "model": "model/cabac_model.py",
