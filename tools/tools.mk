@@ -12,3 +12,7 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1)
 PNR_VERSION = $(shell laypnr --version 2>&1)
 SIM_VERSION = $(shell $(SIM) --version 2>&1)
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1)
+
+# Simulator run: compile and simulate at once, four-state, with the top named last
+SIM_RUN := $(SIM) sim
+SIM_TOP := --top
