@@ -74,7 +74,7 @@ $(BUILD)/$(TOP_LEVEL)/eq/passed: $(TOP_EQ_STAMP) $(TOP_EQ_NETLIST)
 	touch $@
 
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq eq clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq eq fourstate clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -87,6 +87,10 @@ lane-eq: $(BUILD)/$(LANE_LEVEL)/eq/passed
 top-eq: $(BUILD)/$(TOP_LEVEL)/eq/passed
 
 eq: lane-eq top-eq
+
+# Four-state reset check of the RTL: no control output unknown after reset
+fourstate:
+	$(SIM_RUN) $(RTL) sim/fakeram_256x128.v sim/ICGx2_ASAP7_75t_L.v tests/fourstate_tb.sv $(SIM_TOP) fourstate_tb
 
 # Empty the build folder, which is a link, but keep the link itself
 clean:
