@@ -60,3 +60,31 @@ set_false_path -hold -from [get_ports rst_n]
 # Bound the register port reset into its synchronizer
 set_max_delay 952 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# Register port crossings
+# With scan_en at 1 every flop captures SI, so a functional path from one
+# clock's registers into a D pin of the other clock's registers captures
+# nothing. The clocks' trees differ by about 500 ps, which such a path would
+# have to make up in hold buffers. These paths keep the bound of function
+# mode and get no hold check. Chain 15 passes from clk_reg to clk through its
+# lockup latch into an SI pin, which stays timed.
+set clk_data_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered]] {
+    if {[string match */D [get_full_name $pin]]} {
+        lappend clk_data_pins $pin
+    }
+}
+set clk_reg_data_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered]] {
+    if {[string match */D [get_full_name $pin]]} {
+        lappend clk_reg_data_pins $pin
+    }
+}
+
+# Bound the functional paths from clk_reg into clk
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_reg] -to $clk_data_pins
+set_false_path -hold -from [get_clocks clk_reg] -to $clk_data_pins
+
+# Bound the functional paths from clk into clk_reg
+set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to $clk_reg_data_pins
+set_false_path -hold -from [get_clocks clk] -to $clk_reg_data_pins

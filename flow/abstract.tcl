@@ -12,7 +12,7 @@ foreach file $lef_files {
 foreach file $corner_libs($corner) {
     read_liberty $file
 }
-read_db $::env(BUILD_DIR)/place/detail.odb
+read_db $::env(BUILD_DIR)/final/cabac_lane.odb
 
 # Drop the driving cells from the constraints, because the timing model
 # would count the clock port's driver into every arc
@@ -30,9 +30,12 @@ set handle [open $view_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
 
+# Time the routed lane with its tree and extracted wires
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_latency
 
 write_timing_model -library_name cabac_lane_$corner -cell_name cabac_lane \
     $out_dir/cabac_lane_$corner.lib

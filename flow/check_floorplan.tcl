@@ -126,16 +126,17 @@ if {$level eq "cabac_lane"} {
     if {$sram_a eq "" || $sram_b eq ""} {
         report_item 0 "SRAM orientation" "SRAM A or B missing"
     } else {
-        report_item [expr {[$sram_a getOrient] eq "R0" && [$sram_a isFixed]}] "SRAM A faces west" \
+        report_item [expr {[$sram_a getOrient] eq "MY" && [$sram_a isFixed]}] "SRAM A faces east" \
             "[$sram_a getName] [$sram_a getOrient] [$sram_a getPlacementStatus]"
-        report_item [expr {[$sram_b getOrient] eq "MY" && [$sram_b isFixed]}] "SRAM B faces east" \
+        report_item [expr {[$sram_b getOrient] eq "R0" && [$sram_b isFixed]}] "SRAM B faces west" \
             "[$sram_b getName] [$sram_b getOrient] [$sram_b getPlacementStatus]"
         set box_a [box_um [$sram_a getBBox]]
         set box_b [box_um [$sram_b getBBox]]
-        set middle [expr {([lindex $box_a 0] + [lindex $box_b 2]) / 2}]
-        report_item [expr {[lindex $box_a 2] <= [lindex $box_b 0] + 1e-6 && abs($middle - $die_width / 2) < 1.0}] \
-            "SRAM pair in the middle" [format "A ends at %.3f, B starts at %.3f, pair centre %.3f" \
-            [lindex $box_a 2] [lindex $box_b 0] $middle]
+        set core_west [expr {double([$core xMin]) / $micron}]
+        set core_east [expr {double([$core xMax]) / $micron}]
+        report_item [expr {abs([lindex $box_a 0] - $core_west) < 0.06 && abs($core_east - [lindex $box_b 2]) < 0.06}] \
+            "SRAMs at the core's west and east edges" [format "A from %.3f, B to %.3f, core %.3f to %.3f" \
+            [lindex $box_a 0] [lindex $box_b 2] $core_west $core_east]
     }
     set halo $sram_halo
 } else {

@@ -47,16 +47,17 @@ if {$level eq "cabac_lane"} {
         error "expected one SRAM A and one SRAM B, found [llength $sram_a] and [llength $sram_b]"
     }
 
-    # Place the SRAM pair in the middle, A facing west and B facing east
+    # Stand SRAM A at the west edge of the core and SRAM B at the east edge,
+    # both with their pins facing the logic between them
     set sram_master [$sram_a getMaster]
     set sram_width [expr {double([$sram_master getWidth]) / $micron}]
     set sram_height [expr {double([$sram_master getHeight]) / $micron}]
     set row_height 0.27
     set sram_y [expr {round(($die_height - $sram_height) / 2 / $row_height) * $row_height}]
-    set sram_a_x [expr {round(($die_width / 2 - $sram_gap / 2 - $sram_width) / 0.054) * 0.054}]
-    set sram_b_x [expr {$sram_a_x + $sram_width + $sram_gap}]
-    place_macro -macro_name [$sram_a getName] -location [list $sram_a_x $sram_y] -orientation R0
-    place_macro -macro_name [$sram_b getName] -location [list $sram_b_x $sram_y] -orientation MY
+    set sram_a_x [lindex $core_area 0]
+    set sram_b_x [expr {floor(([lindex $core_area 2] - $sram_width) / 0.054) * 0.054}]
+    place_macro -macro_name [$sram_a getName] -location [list $sram_a_x $sram_y] -orientation MY
+    place_macro -macro_name [$sram_b getName] -location [list $sram_b_x $sram_y] -orientation R0
     $sram_a setPlacementStatus FIRM
     $sram_b setPlacementStatus FIRM
     foreach inst [list $sram_a $sram_b] {

@@ -8,17 +8,24 @@ TOP := build/afyon_cabac
 LANE_SETTINGS := flow/cabac_lane/settings.tcl
 TOP_SETTINGS := flow/afyon_cabac/settings.tcl
 PLACE_SCRIPTS := flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
+FINAL_SCRIPTS := flow/finish.tcl flow/merge_gds.py
 
 # Stamps over the inputs of each stage besides the previous stage's database
 LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_lane.v \
 	constraints/cabac_lane.func.sdc $(LANE_SETTINGS) flow/floorplan.tcl flow/cabac_lane/pdn.tcl \
 	flow/scan_swap.tcl tools/tools.mk,$(PNR))
 LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
+LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl,$(PNR))
+LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl,$(PNR))
+LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
 LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl,$(PNR))
 TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
 	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
 	flow/scan_swap.tcl tools/tools.mk,$(PNR))
 TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
+TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl,$(PNR))
+TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl,$(PNR))
+TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
 
 # Run one step of the router in its own session, with a log and its runtime
 # (level, script, log, environment)
@@ -33,19 +40,29 @@ define run_step
 	fi
 endef
 
-.PHONY: lane-floorplan lane-place lane-abstract top-floorplan top-place place \
+.PHONY: lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract \
+	top-floorplan top-place top-cts top-route top-final place route final \
 	check-floorplan pictures lane-early top-early
 
-# Prove the placed and stitched netlists against the RTL
-LANE_EQ_NETLIST := $(LANE)/place/detail.v
-TOP_EQ_NETLIST := $(TOP)/place/detail.v
+# Prove the latest netlist of each level against the RTL: the final one once
+# the level has been routed, else the placed and stitched one
+LANE_EQ_NETLIST := $(firstword $(wildcard $(LANE)/final/cabac_lane.v) $(LANE)/place/detail.v)
+TOP_EQ_NETLIST := $(firstword $(wildcard $(TOP)/final/afyon_cabac.v) $(TOP)/place/detail.v)
 
 lane-floorplan: $(LANE)/floorplan/scan_swap.odb
 lane-place: $(LANE)/place/detail.odb
+lane-cts: $(LANE)/cts/cts.odb
+lane-route: $(LANE)/route/route.odb
+lane-final: $(LANE)/final/cabac_lane.gds
 lane-abstract: $(LANE)/abstract/cabac_lane.lef
 top-floorplan: $(TOP)/floorplan/scan_swap.odb
 top-place: $(TOP)/place/detail.odb
+top-cts: $(TOP)/cts/cts.odb
+top-route: $(TOP)/route/route.odb
+top-final: $(TOP)/final/afyon_cabac.gds
 place: lane-place top-place
+route: lane-route top-route
+final: lane-final top-final
 
 # Lane floorplan, power grid and scan swap
 $(LANE)/floorplan/scan_swap.odb: $(LANE_FLOORPLAN_STAMP) $(LANE)/synth/cabac_lane.v
@@ -59,8 +76,21 @@ $(LANE)/place/detail.odb: $(LANE_PLACE_STAMP) $(LANE)/floorplan/scan_swap.odb
 	$(call run_step,cabac_lane,flow/scan_stitch.tcl,$(LANE)/logs/scan_stitch.log)
 	$(call run_step,cabac_lane,flow/place_detail.tcl,$(LANE)/logs/place_detail.log)
 
-# Lane abstract and one timing view per corner, each in a session of its own
-$(LANE)/abstract/cabac_lane.lef: $(LANE_ABSTRACT_STAMP) $(LANE)/place/detail.odb
+# Lane clock tree and post-tree repair
+$(LANE)/cts/cts.odb: $(LANE_CTS_STAMP) $(LANE)/place/detail.odb
+	$(call run_step,cabac_lane,flow/cts.tcl,$(LANE)/logs/cts.log)
+
+# Lane routing and fill
+$(LANE)/route/route.odb: $(LANE_ROUTE_STAMP) $(LANE)/cts/cts.odb
+	$(call run_step,cabac_lane,flow/route.tcl,$(LANE)/logs/route.log)
+
+# Lane database, DEF, netlist and GDS
+$(LANE)/final/cabac_lane.gds: $(LANE_FINAL_STAMP) $(LANE)/route/route.odb
+	$(call run_step,cabac_lane,flow/finish.tcl,$(LANE)/logs/finish.log)
+
+# Lane abstract and one timing view per corner, each in a session of its own,
+# from the routed lane
+$(LANE)/abstract/cabac_lane.lef: $(LANE_ABSTRACT_STAMP) $(LANE)/final/cabac_lane.gds
 	$(call run_step,cabac_lane,flow/abstract.tcl,$(LANE)/logs/abstract_SS.log,CORNER=SS)
 	$(call run_step,cabac_lane,flow/abstract.tcl,$(LANE)/logs/abstract_FF.log,CORNER=FF)
 	$(call run_step,cabac_lane,flow/abstract.tcl,$(LANE)/logs/abstract_TT.log,CORNER=TT)
@@ -77,6 +107,18 @@ $(TOP)/place/detail.odb: $(TOP_PLACE_STAMP) $(TOP)/floorplan/scan_swap.odb
 	$(call run_step,afyon_cabac,flow/place_global.tcl,$(TOP)/logs/place_global.log)
 	$(call run_step,afyon_cabac,flow/scan_stitch.tcl,$(TOP)/logs/scan_stitch.log)
 	$(call run_step,afyon_cabac,flow/place_detail.tcl,$(TOP)/logs/place_detail.log)
+
+# Top clock tree, balanced against the lanes' insertion delay
+$(TOP)/cts/cts.odb: $(TOP_CTS_STAMP) $(TOP)/place/detail.odb
+	$(call run_step,afyon_cabac,flow/cts.tcl,$(TOP)/logs/cts.log)
+
+# Top routing and fill
+$(TOP)/route/route.odb: $(TOP_ROUTE_STAMP) $(TOP)/cts/cts.odb
+	$(call run_step,afyon_cabac,flow/route.tcl,$(TOP)/logs/route.log)
+
+# Top database, DEF, netlist and GDS, with the lane's GDS merged in
+$(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/route/route.odb $(LANE)/final/cabac_lane.gds
+	$(call run_step,afyon_cabac,flow/finish.tcl,$(TOP)/logs/finish.log)
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
@@ -95,6 +137,8 @@ lane-early: $(LANE)/place/detail.odb
 top-early: $(TOP)/place/detail.odb
 	signoff run signoff/afyon_cabac.toml --early $(TOP)/place/detail.def
 
-# The placed netlist comes with the placed database
+# The netlists and databases come with the stage that writes them
 $(LANE)/place/detail.v: $(LANE)/place/detail.odb ;
 $(TOP)/place/detail.v: $(TOP)/place/detail.odb ;
+$(LANE)/final/cabac_lane.odb $(LANE)/final/cabac_lane.def $(LANE)/final/cabac_lane.v: $(LANE)/final/cabac_lane.gds ;
+$(TOP)/final/afyon_cabac.odb $(TOP)/final/afyon_cabac.def $(TOP)/final/afyon_cabac.v: $(TOP)/final/afyon_cabac.gds ;

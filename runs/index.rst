@@ -3,10 +3,14 @@ Runs
 
 Each row is a run of the flow at full size that decided something. The
 record named in the last column gives the paths, the diagnosis and the fix.
-WNS and TNS are setup figures at SS from the flow's own timing after
-detailed placement, with ideal clocks and placement parasitics. Hold,
-overflow and DRC counts need a clock tree and routing, which these runs did
-not reach.
+WNS and TNS are setup figures at SS and hold is at FF, from the flow's own
+timing at the stage reached: ideal clocks and placement parasitics after
+detailed placement, the built tree and placement parasitics after the clock
+tree, extracted wires after routing. Overflow is the global router's, DRC
+the detailed router's count of violations. Runs 6 and 8 ran in a scratch
+copy of the repository with the lane's SRAMs moved to its edges, which the
+committed floorplan does not have, and run 9 there with port buffers and the
+shift-mode crossing constraints as well.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +70,80 @@ not reach.
      - not routed
      - 135,191 (73%)
      - `first placement <first_placement.rst>`_
+   * - 4
+     - not committed
+     - ``cabac_lane``
+     - clock tree
+     - +24.9
+     - 0
+     - +4.1
+     - not routed
+     - not routed
+     - 11,029 (67%)
+     - `lane routing <lane_routing.rst>`_
+   * - 5
+     - not committed
+     - ``cabac_lane``
+     - global route, failed
+     - --
+     - --
+     - --
+     - 1,686 nets over 967 tracks
+     - not routed
+     - 11,029 (67%)
+     - `lane routing <lane_routing.rst>`_
+   * - 6
+     - not committed, SRAMs at the edges
+     - ``cabac_lane``
+     - final
+     - +25.2
+     - 0
+     - +0.9
+     - 214 tracks, all with free tracks
+     - 0
+     - 10,672 (65%)
+     - `lane routing <lane_routing.rst>`_
+   * - 7
+     - not committed
+     - ``afyon_cabac``
+     - clock tree, placed lane view
+     - --
+     - --
+     - --
+     - not routed
+     - not routed
+     - 135,191 (73%)
+     - `top clock tree <top_clock_tree.rst>`_
+   * - 8
+     - not committed, on run 6
+     - ``afyon_cabac``
+     - final, shift hold failed at sign-off
+     - +28.5
+     - 0
+     - +9.3
+     - 5 tracks, all with free tracks
+     - 0
+     - 136,049 (73%)
+     - `top clock tree <top_clock_tree.rst>`_
+   * - 9
+     - not committed, SRAMs at the edges
+     - ``cabac_lane``
+     - final, sign-off trial passed
+     - +23.7
+     - 0
+     - +0.1
+     - 195 tracks, all with free tracks
+     - 0
+     - 10,774 (65.6%)
+     - `lane routing <lane_routing.rst>`_
+   * - 9
+     - not committed, on run 9's lane
+     - ``afyon_cabac``
+     - final, sign-off trial passed
+     - +16.9
+     - 0
+     - +9.0
+     - 10 tracks, all with free tracks
+     - 0
+     - 135,632 (73%)
+     - `top clock tree <top_clock_tree.rst>`_

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/afyon_cabac/synth/afyon_cabac.v"
-def = "build/afyon_cabac/place/detail.def"
+def = "build/afyon_cabac/final/afyon_cabac.def"
+gds = "build/afyon_cabac/final/afyon_cabac.gds"
 
 # Port budgets beside the specification's
 # The scan ports keep 40% of the period outside the block in function mode
@@ -56,10 +57,11 @@ sdc = ["constraints/afyon_cabac.shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
-# Lane partitions, from the lane's own layout
+# Lane partitions, from the lane's routed layout
 [[macro]]
 name = "cabac_lane"
 lef = "build/cabac_lane/abstract/cabac_lane.lef"
+gds = "build/cabac_lane/final/cabac_lane.gds"
 lib = { slow = "build/cabac_lane/abstract/cabac_lane_SS.lib", typical = "build/cabac_lane/abstract/cabac_lane_TT.lib", fast = "build/cabac_lane/abstract/cabac_lane_FF.lib" }
 
 # Scan chains

@@ -4,7 +4,8 @@ design = "designs/cabac_lane.json"
 
 [files]
 synth = "build/cabac_lane/synth/cabac_lane.v"
-def = "build/cabac_lane/place/detail.def"
+def = "build/cabac_lane/final/cabac_lane.def"
+gds = "build/cabac_lane/final/cabac_lane.gds"
 
 # Port budgets
 # Each spine hop gives an output 270 ps and an input 523 ps inside the lane,

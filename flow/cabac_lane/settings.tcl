@@ -57,11 +57,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_row_width 14.0
 
-# Keep the SRAM pair in the middle. Their pins face outwards, so the inner
-# sides can touch and the pair shares one halo.
+# Stand the SRAMs at the west and east edges of the core with their pins
+# facing the logic between them. Back to back in the middle, their M1 to M4
+# obstructions left two 19 um strips for every wire between the lane's
+# halves, and global routing failed.
 set sram_a_pattern {*u_sram_a*}
 set sram_b_pattern {*u_sram_b*}
-set sram_gap 0.0
 set sram_halo 2.16
 
 # Pins in the lane's own frame, where west is the inner side that faces the

@@ -1,0 +1,146 @@
+# Clock tree and post-tree repair
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set out_dir $::env(BUILD_DIR)/cts
+file mkdir $out_dir
+
+# Tree cells
+# SLVT buffers keep the insertion delay short, and with it the on-chip
+# variation between the trees of the top and the lanes.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+
+# Setup repair
+# The lane's tree leaves setup met, and a full repair there resizes across
+# the lane and swaps cells to SLVT, which costs hold. The top's long wires
+# need the full repair.
+set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
+
+# Hold cells
+# Hold repair may use the HB delay cells, which the dont-use pattern bars
+# elsewhere. At the lane they cost 60% of the area that BUFx2 chains took for
+# the same 3,900 short paths (context copies into the hold bank, scan links).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# Read the slow and fast corners
+set corners {SS FF}
+define_corners {*}$corners
+foreach file $lef_files {
+    read_lef $file
+}
+foreach corner $corners {
+    foreach file $corner_libs($corner) {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $::env(BUILD_DIR)/place/detail.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use $hold_cells
+
+# Buffer every port that switches, clocks and held inputs aside
+buffer_ports
+detailed_placement
+
+# Estimate clock wires on M4 and M5
+# The platform's clock value is about 2.5 times the resistance of M5.
+set_wire_rc -clock -layers {M4 M5}
+estimate_parasitics -placement
+
+if {$level eq "cabac_lane"} {
+    # Build one tree from the clk pin to every flop, clock gate and SRAM
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -max_skew $clock_max_skew
+} else {
+    # Keep the trunk and the upper levels of the tree on M6 and M7, above the
+    # lanes. Nets that reach registers or lane pins take the signal layers.
+    set_routing_layers -signal $signal_layers -clock M6-M7
+
+    # Run the trunk from the west clk pin along the north band to the centre
+    # It climbs the west margin and ends above the channel between the two
+    # middle lanes, with a buffer for at most 150 um of M6 or M7.
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
+    set band_y [expr {($strip_height + $south_band + $lane_height + [lindex $core_area 3]) / 2}]
+    set tap_x [expr {$west_margin + $lane_count / 2 * $lane_width \
+        + ($lane_count / 2 - 0.5) * $channel_width}]
+    set trunk_points [list [list [expr {$west_margin / 3}] $pin_y] [list [expr {$west_margin / 2}] $band_y]]
+    set segments [expr {int(ceil(($tap_x - $west_margin / 2) / 150.0))}]
+    for {set index 1} {$index <= $segments} {incr index} {
+        lappend trunk_points [list [expr {$west_margin / 2 + $index * ($tap_x - $west_margin / 2) / $segments}] $band_y]
+    }
+
+    # Insert the trunk buffers, each driving the next
+    set net clk
+    set trunk {}
+    foreach point $trunk_points {
+        set buffer [insert_buffer -net $net -buffer_cell $clock_root_buffer -location $point \
+            -buffer_name clk_trunk_[llength $trunk] -net_name clk_trunk_[llength $trunk]]
+        set net [[[$buffer findITerm Y] getNet] getName]
+        lappend trunk $buffer
+    }
+    puts "clk trunk: [llength $trunk] buffers, ending on $net"
+
+    # Legalize the trunk and hold it where it stands
+    detailed_placement
+    foreach buffer $trunk {
+        $buffer setPlacementStatus FIRM
+    }
+
+    # Balance the lanes against the top's registers from the tap
+    # The tree builder reads each lane's insertion delay from its timing view.
+    clock_tree_synthesis -clk_nets [list $net clk_reg] -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers -max_skew $clock_max_skew
+}
+
+# Report the tree before repair
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts
+foreach corner $corners {
+    puts "tree at $corner"
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+}
+
+# Count the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew and load, then setup and hold
+repair_design
+repair_timing -setup {*}$setup_options
+unset_dont_use $hold_cells
+repair_timing -hold -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report setup and hold at both corners
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $corners {
+    puts "timing at $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    report_clock_skew -corner $corner
+}
+report_design_area
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def

@@ -1,0 +1,102 @@
+# Global and detailed routing
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set out_dir $::env(BUILD_DIR)/route
+file mkdir $out_dir
+
+# Global route capacity
+# The platform takes a quarter of every layer off for the detailed router.
+set route_adjustment 0.25
+
+# Setup repair and hold cells, as in the clock tree step
+set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# Fill, decaps first
+# Each gap takes fill of its neighbours' threshold voltage, so both flavours
+# are listed.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Read the slow and fast corners
+set corners {SS FF}
+define_corners {*}$corners
+foreach file $lef_files {
+    read_lef $file
+}
+foreach corner $corners {
+    foreach file $corner_libs($corner) {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $::env(BUILD_DIR)/cts/cts.odb
+
+# Count the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers {M4 M5}
+set_dont_use $dont_use_cells
+set_dont_use $hold_cells
+
+# Route globally, the top's trunk on M6 and M7
+set_routing_layers -signal $signal_layers -clock [expr {$level eq "cabac_lane" ? $clock_layers : "M6-M7"}]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup {*}$setup_options
+unset_dont_use $hold_cells
+repair_timing -hold -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+# Route again around the repaired cells
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+write_db $out_dir/global.odb
+
+# Fill the rows ahead of detailed routing, so the router sees the decaps
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route in detail
+# ASAP7's technology LEF has no antenna rules, so the router only checks.
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+check_antennas -report_file $out_dir/antenna.rpt
+
+# Write the routed layout before extraction, which drops the router's patches
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
+
+# Report routed timing from extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner $corners {
+    puts "routed timing at $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+}
+report_design_area
