@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan against the requirements added cases S1 to S5. The table keeps each
+the plan against the requirements added cases S1 to S5, and the first layout
+added L1, a change of the lane floorplan. The table keeps each
 failing case, its severity, the fix now in the specification and the test or
 run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``), or runs recorded under ``runs/``.
@@ -146,3 +147,14 @@ Findings
        direction context selections. Reference lists are limited to eight
        entries to fit.
      - ``traffic`` (every field and kind against the model); *Afyon-CABAC interface*, "Beat layout"
+   * - L1
+     - The SRAM pair back to back in the middle of the lane blocks M1 to M4
+       over 84 of the lane's 122.85 um. 1,686 nets between the lane's halves
+       meet 967 tracks in the strips above and below it, and global routing
+       fails.
+     - serious
+     - SRAM A at the core's west edge, SRAM B at the east edge, pins facing
+       the logic between them. The 768-bit fork now runs from each SRAM
+       inwards.
+     - ``runs/lane_routing.rst`` (global route before and after);
+       ``make check-floorplan`` holds the new places and orientations

@@ -308,12 +308,16 @@ strip is 32 whole rows, the first row count above 5% of the height. The
 top's core starts above it, so it holds no rows and no cells, and the refit
 cuts it off without touching a lane.
 
-Inside a lane the two SRAMs stand back to back in the middle, SRAM A to the
-west with its pins facing west (R0) and SRAM B to the east facing east (MY),
-with a halo of 2.16 um. The context slices 0 to 15 of the copies and hold
-slots gather on SRAM A's side and 16 to 31 on SRAM B's side. The forward
-spine, the lane match and the binarizers take the north strip, the return and
-commit stages the south strip.
+Inside a lane SRAM A stands at the west edge of the core with its pins
+facing east (MY), and SRAM B at the east edge with its pins facing west (R0),
+each with a halo of 2.16 um. The logic stands in one piece between them. The
+plan had the pair back to back in the middle, pins facing out, but their M1
+to M4 obstructions cover 84 um of the lane's 122.85 um height, the lane has
+no horizontal layer above M4, and 1,686 nets between the two halves had 967
+tracks through the strips above and below the pair, so global routing failed
+(see the lane routing record under ``runs/``). The forward spine, the lane
+match and the binarizers take the north strip, the return and commit stages
+the south strip.
 
 Pins
 ~~~~
