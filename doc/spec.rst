@@ -346,13 +346,15 @@ Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
 Every spine hop starts at a flip-flop in one lane (or in the top's centre
-logic), crosses an 8 um channel and ends at a flip-flop in the next lane
-within one cycle. Of the 952 ps, 29 ps go to setup uncertainty, 120 ps to the
-skew between the partitions' clock trees and 10 ps to the channel wire, which
-leaves 793 ps inside the two partitions. An output comes straight from a
+logic) and ends at a flip-flop in the next lane within one cycle. The pin plan
+puts a lane's spine outputs on the far half of its edge from the neighbour's
+inputs, so a hop's wire is up to 90 um (84 um on the forward spine, 69 um on
+the return spine). Of the 952 ps, 29 ps go to setup uncertainty, 120 ps to
+the skew between the partitions' clock trees and 40 ps to that wire, which
+leaves 763 ps inside the two partitions. An output comes straight from a
 flip-flop and gets 270 ps; an input, which may pass the enable logic of a
-skid buffer or queue, gets 523 ps. The budgets outside the lane's ports are
-therefore 400 ps on inputs (952 − 29 − 523) and 653 ps on outputs
+skid buffer or queue, gets 493 ps. The budgets outside the lane's ports are
+therefore 430 ps on inputs (952 − 29 − 493) and 653 ps on outputs
 (952 − 29 − 270). The straps, the reset stage, the register file links and
 the scan segments take the same budgets. In shift mode every lane port gets
 4.0 ns.
