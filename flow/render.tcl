@@ -5,6 +5,12 @@ source flow/$level/settings.tcl
 set def_file build/$level/place/detail.def
 set image build/$level/place/$level.png
 
+# Draw the final layout where it exists
+if {[file exists build/$level/final/$level.def]} {
+    set def_file build/$level/final/$level.def
+    set image build/$level/final/$level.png
+}
+
 foreach file $lef_files {
     read_lef $file
 }

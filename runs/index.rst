@@ -8,9 +8,9 @@ timing at the stage reached: ideal clocks and placement parasitics after
 detailed placement, the built tree and placement parasitics after the clock
 tree, extracted wires after routing. Overflow is the global router's, DRC
 the detailed router's count of violations. Runs 6 and 8 ran in a scratch
-copy of the repository with the lane's SRAMs moved to its edges, which the
-committed floorplan does not have, and run 9 there with port buffers and the
-shift-mode crossing constraints as well.
+copy of the repository with the lane's SRAMs moved to its edges, and run 9
+there with port buffers and the shift-mode crossing constraints as well. That
+floorplan was then taken into the repository (commit ec2a7e8).
 
 .. list-table::
    :header-rows: 1
