@@ -147,3 +147,25 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,632 (73%)
      - `top clock tree <top_clock_tree.rst>`_
+   * - 10
+     - 09b70ba
+     - ``cabac_lane``
+     - final; sign-off trial: setup +22.3, hold −3.0 at FF (4 scan links)
+     - +10.1
+     - 0
+     - −2.4
+     - 1,688 tracks on 1,658 edges, all with free tracks
+     - 0
+     - 10,821 (65.9%)
+     - `lane routing <lane_routing.rst>`_
+   * - 10
+     - 09b70ba
+     - ``afyon_cabac``
+     - final; sign-off trial: setup +24.1, hold +8.0, clocks pass
+     - +21.8
+     - 0
+     - +7.5
+     - 6 tracks on 6 edges
+     - 0
+     - 135,497 (73%)
+     - `top clock tree <top_clock_tree.rst>`_
