@@ -294,7 +294,7 @@ Item                             Value                     Limit or plan
 ================================ ========================= ================
 Lane die                         135.864 × 122.850 um      about 128 × 114
 Lane core utilization (set)      60%                       starts at 60%
-Lane utilization, routed        65.9% (run 10)            at most 66%
+Lane utilization, routed         65.9% (run 10)            at most 66%
 Channel between lanes            8.04 um                   at most 12 um
 Top die                          1,173.204 × 167.940 um    about 7 to 1
 Aspect                           6.99 to 1
