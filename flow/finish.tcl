@@ -11,7 +11,7 @@ foreach file $lef_files {
 foreach file $corner_libs(SS) {
     read_liberty $file
 }
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db $::env(BUILD_DIR)/eco/eco.odb
 
 # Check the routed layout
 check_placement

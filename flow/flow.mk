@@ -17,6 +17,7 @@ LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_la
 LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
 LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl,$(PNR))
 LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl,$(PNR))
+LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl,$(PNR))
 LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
 LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl,$(PNR))
 TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
@@ -25,7 +26,16 @@ TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cab
 TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
 TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl,$(PNR))
 TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl,$(PNR))
+TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl,$(PNR))
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
+
+# Sign-off folders whose parasitics the ECO may read
+# They are empty by default, so that the ECO extracts the layout itself and
+# a clean checkout builds the same layout. Give sign-off's folders on the
+# command line to repeat sign-off's own figures; the ECO reads them only
+# where sign-off's copy of the layout equals the routed DEF.
+LANE_SIGNOFF_DIRS ?=
+TOP_SIGNOFF_DIRS ?=
 
 # Run one step of the router in its own session, with a log and its runtime
 # (level, script, log, environment)
@@ -40,8 +50,8 @@ define run_step
 	fi
 endef
 
-.PHONY: lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract \
-	top-floorplan top-place top-cts top-route top-final place route final \
+.PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
+	top-floorplan top-place top-cts top-route top-eco top-final place route eco final \
 	check-floorplan pictures lane-early top-early
 
 # Prove the latest netlist of each level against the RTL: the final one once
@@ -53,15 +63,18 @@ lane-floorplan: $(LANE)/floorplan/scan_swap.odb
 lane-place: $(LANE)/place/detail.odb
 lane-cts: $(LANE)/cts/cts.odb
 lane-route: $(LANE)/route/route.odb
+lane-eco: $(LANE)/eco/eco.odb
 lane-final: $(LANE)/final/cabac_lane.gds
 lane-abstract: $(LANE)/abstract/cabac_lane.lef
 top-floorplan: $(TOP)/floorplan/scan_swap.odb
 top-place: $(TOP)/place/detail.odb
 top-cts: $(TOP)/cts/cts.odb
 top-route: $(TOP)/route/route.odb
+top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/afyon_cabac.gds
 place: lane-place top-place
 route: lane-route top-route
+eco: lane-eco top-eco
 final: lane-final top-final
 
 # Lane floorplan, power grid and scan swap
@@ -84,8 +97,12 @@ $(LANE)/cts/cts.odb: $(LANE_CTS_STAMP) $(LANE)/place/detail.odb
 $(LANE)/route/route.odb: $(LANE_ROUTE_STAMP) $(LANE)/cts/cts.odb
 	$(call run_step,cabac_lane,flow/route.tcl,$(LANE)/logs/route.log)
 
+# Lane timing ECO on the routed layout
+$(LANE)/eco/eco.odb: $(LANE_ECO_STAMP) $(LANE)/route/route.odb
+	$(call run_step,cabac_lane,flow/eco.tcl,$(LANE)/logs/eco.log,SIGNOFF_DIRS='$(LANE_SIGNOFF_DIRS)')
+
 # Lane database, DEF, netlist and GDS
-$(LANE)/final/cabac_lane.gds: $(LANE_FINAL_STAMP) $(LANE)/route/route.odb
+$(LANE)/final/cabac_lane.gds: $(LANE_FINAL_STAMP) $(LANE)/eco/eco.odb
 	$(call run_step,cabac_lane,flow/finish.tcl,$(LANE)/logs/finish.log)
 
 # Lane abstract and one timing view per corner, each in a session of its own,
@@ -116,8 +133,12 @@ $(TOP)/cts/cts.odb: $(TOP_CTS_STAMP) $(TOP)/place/detail.odb
 $(TOP)/route/route.odb: $(TOP_ROUTE_STAMP) $(TOP)/cts/cts.odb
 	$(call run_step,afyon_cabac,flow/route.tcl,$(TOP)/logs/route.log)
 
+# Top timing ECO on the routed layout
+$(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/route/route.odb
+	$(call run_step,afyon_cabac,flow/eco.tcl,$(TOP)/logs/eco.log,SIGNOFF_DIRS='$(TOP_SIGNOFF_DIRS)')
+
 # Top database, DEF, netlist and GDS, with the lane's GDS merged in
-$(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/route/route.odb $(LANE)/final/cabac_lane.gds
+$(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/eco/eco.odb $(LANE)/final/cabac_lane.gds
 	$(call run_step,afyon_cabac,flow/finish.tcl,$(TOP)/logs/finish.log)
 
 # Hold both placed levels to the floorplan and scan targets

@@ -169,3 +169,25 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,497 (73%)
      - `top clock tree <top_clock_tree.rst>`_
+   * - 11
+     - not committed
+     - ``cabac_lane``
+     - ECO and final, sign-off trial passed
+     - +10.0
+     - 0
+     - +1.1
+     - 1,688 tracks, all with free tracks
+     - 0
+     - 10,821 (65.9%)
+     - `lane ECO <lane_eco.rst>`_
+   * - 11
+     - not committed, on run 11's lane
+     - ``afyon_cabac``
+     - ECO with nothing to mend and final, sign-off trial passed
+     - +4.4
+     - 0
+     - +8.5
+     - 6 tracks, all with free tracks
+     - 0
+     - 135,601 (73%)
+     - `lane ECO <lane_eco.rst>`_
