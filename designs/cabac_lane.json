@@ -52,7 +52,8 @@
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=workload"
+      "+test=workload",
+      "+test=contexts"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane3"

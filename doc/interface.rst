@@ -270,7 +270,8 @@ does, as VVC's arithmetic encoder:
   p1 = p1 − (p1 >> shift1) + ((16383 × b) >> shift1).
 
 The count of a candidate is its bypass bins plus the doublings of all its
-context-coded bins. The final state of its copy is the candidate's context
+context-coded bins. It is at most 254 (152 bypass bins and six doublings for
+each of 17 bins). The final state of its copy is the candidate's context
 set after its last bin.
 
 Result layout
@@ -313,7 +314,10 @@ Ordering and outcomes
 ---------------------
 
 Order is kept per port: results of one lane leave in the order of their beats.
-Results of different lanes may leave in any order.
+Results of different lanes may leave in any order. The return spine shares
+each hop between a lane's own results and those of the lanes further out, so
+a lane's result leaves before more than 16 results of other lanes have left
+after it was ready.
 
 **Commit and beat on one set.** A beat sees every commit to its set that was
 taken at the ports in an earlier cycle or in the same cycle as the beat. A

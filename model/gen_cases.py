@@ -9,8 +9,9 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cabac_model import (Candidate, Header, LaneStore, binarize, pack_beat,  # noqa: E402
-                         pack_commit, pack_result)
+from cabac_model import (SHIFT_IDX, Candidate, Header, LaneStore, binarize,  # noqa: E402
+                         code_bin, code_candidate, initial_set, pack_beat, pack_commit,
+                         pack_result)
 
 # Threads of the bench: beats of lane n, commits of lane n (8 + n), control, register port
 THREADS = 18
@@ -32,6 +33,7 @@ OP_CHECK_NORES = 0x16
 OP_WAIT_IDLE = 0x17
 OP_WAIT_TAKEN = 0x18
 OP_WAIT_PENDING = 0x19
+OP_WAIT_TURN = 0x1A
 OP_COMMIT = 0x20
 OP_RES_MODE = 0x30
 OP_RESET_CORE = 0x31
@@ -573,7 +575,7 @@ def two_commits(script, lane):
 def run_forward(copies):
     script = Script("forward", copies, seed=23)
     rng = script.rng
-    lanes = (0, 7, 3, 4)
+    lanes = tuple(range(8))
 
     start(script, "forward: commit then dependent beat, gaps 0 to 6")
     for lane in lanes:
@@ -632,7 +634,7 @@ def run_forward(copies):
             settle_lane(script, lane)
 
     start(script, "forward: commit lands while the beat waits behind a long batch")
-    for lane in (0, 7, 3):
+    for lane in range(8):
         for gap in range(1, 25):
             script.op(lane, OP_WAIT_IDLE)
             known = script.known_sets(lane)
@@ -797,6 +799,28 @@ def run_commits(copies):
     script.commit(check, 7)
     settle_lane(script, lane)
 
+    start(script, "commits: two beats committed twice each, the later one first")
+    for lane in range(8):
+        commit_thread = script.commit_thread(lane)
+        older = script.beat(lane, 4, 4, 1, **random_beat_fields(rng))
+        newer = script.beat(lane, 5, 4, 1, **random_beat_fields(rng))
+        script.wait_result(commit_thread, older)
+        script.wait_result(commit_thread, newer)
+        script.commit(newer, rng.randint(0, 3), delay=0)
+        script.commit(newer, rng.randint(0, 3), delay=0)
+        script.commit(older, 7, delay=0)
+        script.commit(older, rng.randint(0, 3), delay=0)
+        settle_lane(script, lane)
+    script.barrier()
+    read_status(script, 0)
+    script.op(REGPORT, OP_READ_COUNTER, DROPPED)
+
+    start(script, "commits: a write frees the slot that a waiting batch takes, a beat of its set queued")
+    for wait in (30, 24, 40):
+        for lane in range(8):
+            write_frees_slot(script, lane, wait)
+        script.barrier()
+
     script.barrier()
     read_status(script, 0)
     script.op(REGPORT, OP_READ_COUNTER, DROPPED)
@@ -804,6 +828,27 @@ def run_commits(copies):
     script.barrier()
     script.finish()
     return script
+
+
+def write_frees_slot(script, lane, wait):
+    """Fill the hold bank, let a batch wait in the copies, then commit a held beat."""
+    rng = script.rng
+    commit_thread = script.commit_thread(lane)
+    held = [script.beat(lane, slot, rng.randint(0, 7), 1, candidates=short_candidates(rng, 8),
+                        **random_beat_fields(rng)) for slot in (1, 2)]
+    for beat in held:
+        script.wait_result(commit_thread, beat)
+    waiting = script.beat(lane, 3, rng.randint(0, 7), 1, candidates=mixed_candidates(rng, 0.3),
+                          **random_beat_fields(rng))
+    script.op(commit_thread, OP_WAIT_TAKEN, waiting.index)
+    script.delay(commit_thread, wait)
+    depth = rng.randint(0, 7)
+    script.commit(held[0], rng.randint(0, 3), depth, delay=0)
+    dependent = probe(script, lane, (depth << 3) | held[0].header.slot)
+    script.commit(held[1], 7, delay=0)
+    script.commit(waiting, rng.randint(0, 3), delay=2)
+    script.commit(dependent, 7, delay=2)
+    settle_lane(script, lane)
 
 
 def run_lanes(copies):
@@ -953,6 +998,57 @@ def run_backpressure(copies):
     script.op(CONTROL, OP_RES_MODE, RES_RANDOM, 70)
     for lane in range(8):
         lane_stream(script, lane, 8, long_share=0.8)
+        settle_lane(script, lane)
+
+    start(script, "backpressure: RELEASE while results wait, then every result record in use")
+    script.op(CONTROL, OP_RES_MODE, RES_OFF)
+    outer = (0, 1, 2, 5, 6, 7)
+    inner = (3, 4)
+    parked = []
+    for lane in outer:
+        for index in range(2):
+            parked.append(script.beat(lane, index, 5, 1, candidates=short_candidates(rng, 8),
+                                      **random_beat_fields(rng)))
+    script.barrier()
+    script.delay(CONTROL, 60)
+    script.barrier()
+    released = []
+    for lane in inner:
+        for index in range(2):
+            released.append(script.beat(lane, index, 5, 1, candidates=short_candidates(rng, 8),
+                                        **random_beat_fields(rng)))
+    script.barrier()
+    script.delay(REGPORT, 12)
+    script.release_register(sum(1 << lane for lane in inner))
+    script.barrier()
+    later = []
+    for lane in inner:
+        for index in range(3):
+            later.append(script.beat(lane, 2 + index, 5, 1, candidates=short_candidates(rng, 8),
+                                     **random_beat_fields(rng)))
+    script.barrier()
+    script.delay(CONTROL, 80)
+    script.op(CONTROL, OP_RES_MODE, RES_RANDOM, 60)
+    for beat in parked + released + later:
+        script.commit(beat, rng.randint(0, 3), delay=2)
+    for lane in range(8):
+        settle_lane(script, lane)
+
+    start(script, "backpressure: inner lanes return results during long streams from the outer lanes")
+    script.op(CONTROL, OP_RES_MODE, RES_RANDOM, 15)
+    for lane in outer:
+        lane_stream(script, lane, 40, long_share=0.3)
+    # A result that is ready waits behind at most its own skid entries and the
+    # collector's stage, each shared round robin, so 16 is a generous bound.
+    for lane in inner:
+        for _ in range(5):
+            script.delay(lane, 120)
+            beat = script.beat(lane, 6, 6, 1, candidates=short_candidates(rng, 8),
+                               **random_beat_fields(rng))
+            script.op(lane, OP_WAIT_TURN, beat.index, 16)
+            script.commit(beat, rng.randint(0, 3), delay=2)
+            settle_lane(script, lane)
+    for lane in range(8):
         settle_lane(script, lane)
     script.barrier()
     script.op(CONTROL, OP_RES_MODE, RES_ON)
@@ -1306,7 +1402,132 @@ def run_workload(copies):
     return script
 
 
+# Contexts trained to the edge of a probability step
+
+CODED = (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 20, 21)
+STEP = 512
+
+
+def step_offset(state):
+    """How far pState lies below the next step of q."""
+    p0, p1 = state
+    return STEP - (p1 + 16 * p0) % STEP
+
+
+def target_values(candidate, skipctx, context):
+    return [value for index, value in binarize(candidate, skipctx)[0] if index == context]
+
+
+def evolve(state, values, context):
+    for value in values:
+        state = code_bin(state, value, SHIFT_IDX[context], 510)[0]
+    return state
+
+
+def training_candidate(rng, context):
+    candidate = random_candidate(rng)
+    if context == 3:
+        candidate.kind = rng.randint(1, 4)
+    elif context == 4:
+        candidate.kind = rng.randint(0, 1)
+    elif 5 <= context <= 9:
+        candidate.kind = rng.randint(2, 4)
+    elif 16 <= context <= 20:
+        candidate.kind = rng.randint(2, 4)
+        candidate.dirctx = context - 16
+    elif context == 21:
+        candidate.kind = rng.randint(2, 3)
+    return candidate
+
+
+def edge_training(rng, context, margin=4, depth_limit=10):
+    """Header fields, candidates and winners that leave the context just below a step."""
+    while True:
+        fields = random_beat_fields(rng)
+        if context < 3:
+            fields["skipctx"] = context
+        state = initial_set(fields["qp"], fields["init_type"])[context]
+        frontier = {state: []}
+        steps = []
+        for _ in range(depth_limit):
+            candidates = [training_candidate(rng, context) for _ in range(4)]
+            steps.append(candidates)
+            grown = {}
+            for start_state, path in sorted(frontier.items()):
+                for winner, candidate in enumerate(candidates):
+                    values = target_values(candidate, fields["skipctx"], context)
+                    grown.setdefault(evolve(start_state, values, context), path + [winner])
+            reached = sorted(grown.items())
+            for end_state, path in reached:
+                if step_offset(end_state) <= margin:
+                    return fields, steps, path
+            frontier = dict(rng.sample(reached, min(len(reached), 48)))
+
+
+def sensitive_candidates(rng, start_set, context, skipctx, tries=40):
+    """Four candidates whose counts change when the context moves up to the next step."""
+    p0, p1 = start_set[context]
+    moved = list(start_set)
+    moved[context] = (p0, min(16383, p1 + step_offset((p0, p1))))
+    chosen = []
+    for _ in range(4):
+        for _ in range(tries):
+            candidate = training_candidate(rng, context)
+            bins, bypass = binarize(candidate, skipctx)
+            if code_candidate(start_set, bins, bypass)[0] != code_candidate(moved, bins, bypass)[0]:
+                break
+        chosen.append(candidate)
+    return chosen
+
+
+def edge_chain(script, lane, set_index, context):
+    """Train one set, one beat a step, then probe it twice."""
+    rng = script.rng
+    fields, steps, path = edge_training(rng, context)
+    slot = set_index & 7
+    depth = set_index >> 3
+    for index, winner in enumerate(path):
+        script.op(lane, OP_WAIT_INFLIGHT, 1)
+        beat = script.beat(lane, slot, depth, int(index == 0), candidates=steps[index], **fields)
+        script.commit(beat, winner, delay=2)
+        yield
+    for _ in range(2):
+        start_set = script.lanes[lane].sets[set_index]
+        candidates = sensitive_candidates(rng, start_set, context, fields["skipctx"])
+        script.op(lane, OP_WAIT_INFLIGHT, 1)
+        beat = script.beat(lane, slot, depth, 0, candidates=candidates, **fields)
+        script.commit(beat, 7, delay=2)
+        yield
+
+
+def interleave(chains, width=2):
+    """Step a few chains in turn, starting the next one as each ends."""
+    waiting = list(chains)
+    active = [waiting.pop(0) for _ in range(min(width, len(waiting)))]
+    while active:
+        for chain in list(active):
+            try:
+                next(chain)
+            except StopIteration:
+                active.remove(chain)
+                if waiting:
+                    active.append(waiting.pop(0))
+
+
+def run_contexts(copies):
+    script = Script("contexts", copies, seed=131)
+    start(script, "contexts: every coded context trained to the edge of a step, then probed")
+    for lane in range(8):
+        order = CODED[2 * lane:] + CODED[:2 * lane]
+        interleave(edge_chain(script, lane, 16 + index, context) for index, context in enumerate(order))
+        settle_lane(script, lane)
+    script.barrier()
+    script.finish()
+    return script
+
+
 RUNS = {
+    "contexts": run_contexts,
     "traffic": run_traffic,
     "backpressure": run_backpressure,
     "forward": run_forward,

@@ -31,6 +31,7 @@ module afyon_cabac_tb;
   localparam logic [7:0] OP_WAIT_IDLE = 8'h17;
   localparam logic [7:0] OP_WAIT_TAKEN = 8'h18;
   localparam logic [7:0] OP_WAIT_PENDING = 8'h19;
+  localparam logic [7:0] OP_WAIT_TURN = 8'h1A;
   localparam logic [7:0] OP_COMMIT = 8'h20;
   localparam logic [7:0] OP_RES_MODE = 8'h30;
   localparam logic [7:0] OP_RESET_CORE = 8'h31;
@@ -184,6 +185,8 @@ module afyon_cabac_tb;
   int beat_taken [MAX_BEATS];
   int beat_epoch [MAX_BEATS];
   int beat_late [MAX_BEATS];
+  int beat_before [MAX_BEATS];
+  int beat_overtaken [MAX_BEATS];
   bit commit_done [MAX_COMMITS];
   int lane_queue [8][QUEUE];
   int queue_head [8];
@@ -347,6 +350,8 @@ module afyon_cabac_tb;
       beat_taken[j] = 0;
       beat_epoch[j] = 0;
       beat_late[j] = 0;
+      beat_before[j] = 0;
+      beat_overtaken[j] = 0;
     end
     for (int c = 0; c < MAX_COMMITS; c++) begin
       commit_done[c] = 1'b0;
@@ -694,6 +699,7 @@ module afyon_cabac_tb;
     beat_state[j] = ANSWERED;
     beat_first[j] = first_cycle;
     beat_taken[j] = cycle + 1;
+    beat_overtaken[j] = total_results - beat_before[j];
     count_results++;
     total_results++;
     latency = first_cycle - beat_accept[j];
@@ -735,6 +741,7 @@ module afyon_cabac_tb;
     beat_state[j] = TAKEN;
     beat_accept[j] = cycle + 1;
     beat_epoch[j] = epoch;
+    beat_before[j] = total_results;
     count_beats++;
     total_beats++;
     if ((beat_flags(j) & FLAG_MASKED) != 0) begin
@@ -934,6 +941,19 @@ module afyon_cabac_tb;
           return 1'b1;
         end
         return 1'b0;
+      end
+      OP_WAIT_TURN: begin
+        if (beat_state[a] < ANSWERED) begin
+          return 1'b0;
+        end
+        $display("bench: cycle %0d result of beat %0d on lane %0d left after %0d other results",
+                 cycle, a, beat_lane(a), beat_overtaken[a]);
+        if (beat_overtaken[a] > int'(b)) begin
+          fail($sformatf("result of beat %0d on lane %0d left after %0d other results, limit %0d",
+                         a, beat_lane(a), beat_overtaken[a], b));
+        end
+        advance(t);
+        return 1'b1;
       end
       OP_WAIT_IDLE: begin
         if (queue_head[t % 8] == queue_tail[t % 8]) begin

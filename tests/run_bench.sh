@@ -23,6 +23,7 @@ runs=(
     "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7"
     "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11"
     "+test=workload"
+    "+test=contexts"
 )
 
 usage() {
