@@ -191,3 +191,25 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,601 (73%)
      - `lane ECO <lane_eco.rst>`_
+   * - 12
+     - a829505
+     - ``cabac_lane``
+     - ECO (own extraction, 5 cells) and final; sign-off trial: setup +22.2, hold +0.5, slack, electrical and clocks pass
+     - +10.0
+     - 0
+     - +1.1
+     - 1,688 tracks on 1,658 edges, all with free tracks
+     - 0
+     - 10,821 (65.9%)
+     - `lane ECO <lane_eco.rst>`_
+   * - 12
+     - a829505
+     - ``afyon_cabac``
+     - ECO (nothing to mend) and final; sign-off trial: setup +41.6, hold +8.2, slack, electrical and clocks pass
+     - +44.1
+     - 0
+     - +8.4
+     - 6 tracks on 6 edges
+     - 0
+     - 135,497 (73%)
+     - `lane ECO <lane_eco.rst>`_

@@ -149,3 +149,29 @@ same database, on the same path, and sign-off came closer to the ECO's
 figure. That difference was not traced. The margin of 1 ps was chosen
 from this lane's two extractions, and a rebuild that has no matching
 sign-off parasitics relies on it.
+
+Run 12
+------
+
+Run 11 read sign-off's parasitics wherever sign-off had extracted the same
+routed layout. That made the built layout depend on sign-off folders that a
+clean checkout does not have, so the ECO now extracts the layout itself
+unless you name sign-off's folders on the command line. Rebuilt so (run 12),
+the lane ECO found five pins under 1 ps of hold at FF and mended them in one
+round::
+
+    eco: parasitics from the flow's own extraction
+    eco: round 1, 5 hold endpoints under 1.0 ps at FF
+    eco: round 2, 0 hold endpoints under 1.0 ps at FF
+
+Sign-off's trial of slack, electrical and clocks then passed at both levels:
+
+======== =========== =========
+Level    Setup (ps)  Hold (ps)
+======== =========== =========
+lane     +22.2       +0.5
+top      +41.6       +8.2
+======== =========== =========
+
+The lane's hold margin of 0.5 ps is thin, because the flow's extraction reads
+hold up to 0.6 ps better than sign-off's on these paths.
