@@ -5,7 +5,10 @@ The plan was reviewed before any design work by readers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
 the plan against the requirements added cases S1 to S5, and the first layout
-added L1, a change of the lane floorplan. The table keeps each
+added L1, a change of the lane floorplan. That change had a review of its own
+that found no serious fault. Its four minor findings (two stale run records,
+the lane's chain order left uncommitted, a stale utilization figure, and a
+spine wire ten times longer than the lane's port budgets assumed) were fixed. The table keeps each
 failing case, its severity, the fix now in the specification and the test or
 run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``), or runs recorded under ``runs/``.
