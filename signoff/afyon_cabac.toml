@@ -64,12 +64,23 @@ lef = "build/cabac_lane/abstract/cabac_lane.lef"
 gds = "build/cabac_lane/final/cabac_lane.gds"
 lib = { slow = "build/cabac_lane/abstract/cabac_lane_SS.lib", typical = "build/cabac_lane/abstract/cabac_lane_TT.lib", fast = "build/cabac_lane/abstract/cabac_lane_FF.lib" }
 
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of chain 15, added at stitching between the clk_reg head of the chain and its clk part, so that the hand-over holds across the two clock trees in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]"]
+reason = "the register map takes word addresses and has no writable field in bits 23 to 8, as the interface's register map states"
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the top's flops into the head of each chain after global placement; the RTL passes the chains straight through the lanes"
+reason = "the flow swaps every flop for a scan flop and stitches the top's flops into the head of each chain after global placement, so each lane's scan_in pins take the end of the top's segment instead of the RTL's straight pass from scan_in"
 
 # Resets
 [[crossing]]
@@ -83,12 +94,6 @@ scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
 reason = "register port reset pin, asynchronous, synchronized by u_port_reset_sync in the clk_reg domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the synchronizer stages are scan flops in the chains"
 
 # Register port crossing
 [[crossing]]
