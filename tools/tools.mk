@@ -4,6 +4,9 @@ THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr -exit -no_init -threads $(THREADS)
+
+# Procedures that hold the router's own options, sourced by the flow scripts
+export PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 
