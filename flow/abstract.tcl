@@ -1,6 +1,7 @@
 # Lane abstract and timing view
 
 source flow/cabac_lane/settings.tcl
+source $::env(PNR_HOOKS)
 set corner $::env(CORNER)
 set out_dir $::env(BUILD_DIR)/abstract
 file mkdir $out_dir
@@ -34,7 +35,7 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_clock_latency
 
 write_timing_model -library_name cabac_lane_$corner -cell_name cabac_lane \

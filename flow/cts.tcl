@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
+source $::env(PNR_HOOKS)
 set out_dir $::env(BUILD_DIR)/cts
 file mkdir $out_dir
 
@@ -55,7 +56,7 @@ if {$level eq "cabac_lane"} {
     # Build one tree from the clk pin to every flop, clock gate and SRAM
     set_routing_layers -signal $signal_layers -clock $clock_layers
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-        -max_skew $clock_max_skew
+        {*}[clock_tree_bounds $clock_max_skew]
 } else {
     # Keep the trunk and the upper levels of the tree on M6 and M7, above the
     # lanes. Nets that reach registers or lane pins take the signal layers.
@@ -97,7 +98,7 @@ if {$level eq "cabac_lane"} {
     # Balance the lanes against the top's registers from the tap
     # The tree builder reads each lane's insertion delay from its timing view.
     clock_tree_synthesis -clk_nets [list $net clk_reg] -root_buf $clock_root_buffer \
-        -buf_list $clock_buffers -max_skew $clock_max_skew
+        -buf_list $clock_buffers {*}[clock_tree_bounds $clock_max_skew]
 }
 
 # Report the tree before repair

@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
+source $::env(PNR_HOOKS)
 set route_dir $::env(BUILD_DIR)/route
 set out_dir $::env(BUILD_DIR)/eco
 file mkdir $out_dir
@@ -70,7 +71,7 @@ if {$parasitics_dir ne ""} {
     }
     puts "eco: parasitics from $parasitics_dir"
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_for_timing $platform_dir/rcx_patterns.rules
     puts "eco: parasitics from the flow's own extraction"
 }
 
@@ -212,7 +213,7 @@ write_db $out_dir/eco.odb
 write_def $out_dir/eco.def
 
 # Report the result from extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min

@@ -15,19 +15,23 @@ LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_la
 	constraints/cabac_lane.func.sdc $(LANE_SETTINGS) flow/floorplan.tcl flow/cabac_lane/pdn.tcl \
 	flow/scan_swap.tcl tools/tools.mk,$(PNR))
 LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
-LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl,$(PNR))
-LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl,$(PNR))
-LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl,$(PNR))
+LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR))
+LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR))
+LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR))
 LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
-LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl,$(PNR))
+LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl $(PNR_HOOKS),$(PNR))
 TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
 	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
 	flow/scan_swap.tcl tools/tools.mk,$(PNR))
 TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
-TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl,$(PNR))
-TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl,$(PNR))
-TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl,$(PNR))
+TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR))
+TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR))
+TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR))
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
+LANE_VIEWS_STAMP := $(call stamp,cabac_lane.views,$(LANE_SETTINGS) flow/views.tcl \
+	constraints/cabac_lane.func.sdc constraints/cabac_lane.shift.sdc,$(PNR))
+TOP_VIEWS_STAMP := $(call stamp,afyon_cabac.views,$(TOP_SETTINGS) flow/views.tcl \
+	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR))
 
 # Sign-off folders whose parasitics the ECO may read
 # They are empty by default, so that the ECO extracts the layout itself and
@@ -52,7 +56,7 @@ endef
 
 .PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
 	top-floorplan top-place top-cts top-route top-eco top-final place route eco final \
-	check-floorplan pictures lane-early top-early
+	check-floorplan pictures lane-early top-early views
 
 # Prove the latest netlist of each level against the RTL: the final one once
 # the level has been routed, else the placed and stitched one
@@ -140,6 +144,28 @@ $(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/route/route.odb
 # Top database, DEF, netlist and GDS, with the lane's GDS merged in
 $(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/eco/eco.odb $(LANE)/final/cabac_lane.gds
 	$(call run_step,afyon_cabac,flow/finish.tcl,$(TOP)/logs/finish.log)
+
+# Hand-off views of each level: GDS, netlist, abstract, constraints, and
+# parasitics and a timing model per corner, each corner in a session of its own
+VIEWS := build/views
+
+define write_views
+	@mkdir -p $(VIEWS)/$(1)
+	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_SS.log,CORNER=SS VIEWS_DIR=$(VIEWS)/$(1))
+	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_FF.log,CORNER=FF VIEWS_DIR=$(VIEWS)/$(1))
+	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_TT.log,CORNER=TT VIEWS_DIR=$(VIEWS)/$(1))
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v $(VIEWS)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS)/$(1)/
+	rm -f $(VIEWS)/$(1)/*.views.sdc
+endef
+
+$(VIEWS)/cabac_lane/cabac_lane.lef: $(LANE_VIEWS_STAMP) $(LANE)/final/cabac_lane.gds
+	$(call write_views,cabac_lane)
+
+$(VIEWS)/afyon_cabac/afyon_cabac.lef: $(TOP_VIEWS_STAMP) $(TOP)/final/afyon_cabac.gds
+	$(call write_views,afyon_cabac)
+
+views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb

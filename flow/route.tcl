@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
+source $::env(PNR_HOOKS)
 set out_dir $::env(BUILD_DIR)/route
 file mkdir $out_dir
 
@@ -87,7 +88,7 @@ write_db $out_dir/route.odb
 write_def $out_dir/route.def
 
 # Report routed timing from extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
