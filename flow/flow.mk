@@ -56,7 +56,7 @@ endef
 
 .PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
 	top-floorplan top-place top-cts top-route top-eco top-final place route eco final \
-	check-floorplan pictures lane-early top-early views
+	check-floorplan check-final pictures lane-early top-early views
 
 # Prove the latest netlist of each level against the RTL: the final one once
 # the level has been routed, else the placed and stitched one
@@ -169,8 +169,14 @@ views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
-	LEVEL=cabac_lane $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
-	LEVEL=afyon_cabac $(OPENROAD) -exit -no_init flow/check_floorplan.tcl
+	LEVEL=cabac_lane $(PNR) flow/check_floorplan.tcl
+	LEVEL=afyon_cabac $(PNR) flow/check_floorplan.tcl
+
+# Hold both routed levels to the same targets, and count their Vt mix
+check-final: $(LANE)/final/cabac_lane.gds $(TOP)/final/afyon_cabac.gds
+	LEVEL=cabac_lane DEF=$(LANE)/final/cabac_lane.def $(PNR) flow/check_floorplan.tcl
+	LEVEL=afyon_cabac DEF=$(TOP)/final/afyon_cabac.def $(PNR) flow/check_floorplan.tcl
+	python3 flow/check_vt.py --lane $(LANE)/final/cabac_lane.v --top $(TOP)/final/afyon_cabac.v
 
 # Pictures of both placed levels
 pictures: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
