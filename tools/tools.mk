@@ -19,3 +19,7 @@ EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1)
 # Simulator run: compile and simulate at once, four-state, with the top named last
 SIM_RUN := $(SIM) sim
 SIM_TOP := --top
+
+# Gate-level run of the final netlists: the kit's cell models without their
+# timing, on four threads
+SIM_GATE_RUN := $(SIM_RUN) -nospecify --threads 4 --build-threads 4
