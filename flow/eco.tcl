@@ -7,6 +7,9 @@ set route_dir $::env(BUILD_DIR)/route
 set out_dir $::env(BUILD_DIR)/eco
 file mkdir $out_dir
 
+# Drop the last run's router report, which only a routing ECO renews
+file delete -force $out_dir/drc.rpt $out_dir/antenna.rpt
+
 # Delay cells, shortest first
 # The HB cells are barred everywhere else by the dont-use pattern.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -10,28 +10,31 @@ TOP_SETTINGS := flow/afyon_cabac/settings.tcl
 PLACE_SCRIPTS := flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/merge_gds.py
 
+# The router's command line and version, which every layout stamp holds
+PNR_ID := $(PNR) $(PNR_VERSION)
+
 # Stamps over the inputs of each stage besides the previous stage's database
 LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_lane.v \
 	constraints/cabac_lane.func.sdc $(LANE_SETTINGS) flow/floorplan.tcl flow/cabac_lane/pdn.tcl \
-	flow/scan_swap.tcl tools/tools.mk,$(PNR))
-LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
-LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR))
-LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR))
-LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR))
-LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
-LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl $(PNR_HOOKS),$(PNR))
+	flow/scan_swap.tcl,$(PNR_ID))
+LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR_ID))
+LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
+LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
+LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
+LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
+LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
 	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
-	flow/scan_swap.tcl tools/tools.mk,$(PNR))
-TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR))
-TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR))
-TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR))
-TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR))
-TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR))
+	flow/scan_swap.tcl,$(PNR_ID))
+TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR_ID))
+TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
+TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
+TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
+TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
 LANE_VIEWS_STAMP := $(call stamp,cabac_lane.views,$(LANE_SETTINGS) flow/views.tcl \
-	constraints/cabac_lane.func.sdc constraints/cabac_lane.shift.sdc,$(PNR))
+	constraints/cabac_lane.func.sdc constraints/cabac_lane.shift.sdc,$(PNR_ID))
 TOP_VIEWS_STAMP := $(call stamp,afyon_cabac.views,$(TOP_SETTINGS) flow/views.tcl \
-	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR))
+	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
 
 # Sign-off folders whose parasitics the ECO may read
 # They are empty by default, so that the ECO extracts the layout itself and
@@ -56,7 +59,7 @@ endef
 
 .PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
 	top-floorplan top-place top-cts top-route top-eco top-final place route eco final \
-	check-floorplan check-final pictures lane-early top-early views
+	check-floorplan check-final check-route flat-timing pictures lane-early top-early views
 
 # Prove the latest netlist of each level against the RTL: the final one once
 # the level has been routed, else the placed and stitched one
@@ -171,6 +174,45 @@ views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
 	LEVEL=cabac_lane $(PNR) flow/check_floorplan.tcl
 	LEVEL=afyon_cabac $(PNR) flow/check_floorplan.tcl
+
+# Flat timing of the top with every lane's netlist and parasitics, at both
+# corners and in both modes
+# The router runs on 4 threads here whatever THREADS says, and a run that
+# takes over 10 minutes fails.
+FLAT_PNR := $(subst -threads $(THREADS),-threads 4,$(PNR))
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
+	@mkdir -p build/flat
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+		echo "flat: $$run"; \
+		if MODE=$${run%_*} CORNER=$${run#*_} timeout 600 $(FLAT_PNR) flow/flat_timing.tcl \
+				> build/flat/$$run.log 2>&1; then \
+			echo "flat: $$run passed"; \
+		else \
+			grep ' fail' build/flat/$$run.rpt 2>/dev/null || tail -n 20 build/flat/$$run.log; \
+			echo "flat: $$run failed, see build/flat/$$run.log"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Gate each routed level on its constraints, timing, macros, supplies,
+# wires and router DRC, and run both levels before failing
+check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb
+	@failed=0; \
+	for level in cabac_lane afyon_cabac; do \
+		echo "check-route: $$level"; \
+		start=$$(date +%s); \
+		if LEVEL=$$level BUILD_DIR=build/$$level timeout 1800 $(PNR) flow/check_route.tcl; then \
+			echo "check-route: $$level passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			echo "check-route: $$level failed"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 # Hold both routed levels to the same targets, and count their Vt mix
 check-final: $(LANE)/final/cabac_lane.gds $(TOP)/final/afyon_cabac.gds
