@@ -32,7 +32,7 @@ stamp = $(shell mkdir -p $(STAMPS) && \
 
 # Lane synthesis
 LANE_NETLIST := $(BUILD)/$(LANE_LEVEL)/synth/$(LANE_LEVEL).v
-LANE_SYNTH_STAMP := $(call stamp,$(LANE_LEVEL).synth,$(RTL) constraints/$(LANE_LEVEL).func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+LANE_SYNTH_STAMP := $(call stamp,$(LANE_LEVEL).synth,$(RTL) constraints/$(LANE_LEVEL).func.sdc tools/synth.tcl,$(SYNTH) $(SYNTH_VERSION))
 
 $(LANE_NETLIST): $(LANE_SYNTH_STAMP)
 	@echo "synth: $(LANE_LEVEL)"
@@ -44,7 +44,7 @@ $(LANE_NETLIST): $(LANE_SYNTH_STAMP)
 # layout writes, so the lane is placed before the top is synthesized.
 LANE_VIEW := $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
 TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
-TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl tools/tools.mk $(LANE_VIEW),$(SYNTH_VERSION))
+TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl $(LANE_VIEW),$(SYNTH) $(SYNTH_VERSION))
 
 $(LANE_VIEW): $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef ;
 
@@ -58,8 +58,8 @@ $(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(LANE_VIEW)
 # point these at the stitched or routed netlist.
 LANE_EQ_NETLIST ?= $(LANE_NETLIST)
 TOP_EQ_NETLIST ?= $(TOP_NETLIST)
-LANE_EQ_STAMP := $(call stamp,$(LANE_LEVEL).eq,$(RTL) tools/eq.sh tools/tools.mk,$(EQUIV_VERSION) $(LANE_EQ_NETLIST))
-TOP_EQ_STAMP := $(call stamp,$(TOP_LEVEL).eq,$(RTL) tools/eq.sh tools/tools.mk,$(EQUIV_VERSION) $(TOP_EQ_NETLIST))
+LANE_EQ_STAMP := $(call stamp,$(LANE_LEVEL).eq,$(RTL) tools/eq.sh,$(EQUIV) $(EQUIV_VERSION) $(LANE_EQ_NETLIST))
+TOP_EQ_STAMP := $(call stamp,$(TOP_LEVEL).eq,$(RTL) tools/eq.sh,$(EQUIV) $(EQUIV_VERSION) $(TOP_EQ_NETLIST))
 
 $(BUILD)/$(LANE_LEVEL)/eq/passed: $(LANE_EQ_STAMP) $(LANE_EQ_NETLIST)
 	@echo "eq: $(LANE_LEVEL)"
@@ -74,7 +74,7 @@ $(BUILD)/$(TOP_LEVEL)/eq/passed: $(TOP_EQ_STAMP) $(TOP_EQ_NETLIST)
 	touch $@
 
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq eq fourstate clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -92,6 +92,36 @@ eq: lane-eq top-eq
 fourstate:
 	$(SIM_RUN) $(RTL) sim/fakeram_256x128.v sim/ICGx2_ASAP7_75t_L.v tests/fourstate_tb.sv $(SIM_TOP) fourstate_tb
 
+# Four-state reset check of the final netlists
+fourstate-final: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
+	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/fourstate_final.sh
+
+# Scan shift through every chain of the final netlists
+scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
+	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/scan_shift.sh
+
+# Full sign-off: rebuild both levels to GDS and the hand-off views, run the
+# sign-off command on the lane and then the top, then the project's own
+# scripts. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := signoff-lane signoff-top check-final flat-timing scan-shift fourstate fourstate-final eq check-route
+
+signoff:
+	$(MAKE) final views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-lane:
+	signoff run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
+
 # Empty the build folder, which is a link, but keep the link itself
 clean:
-	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(STAMPS)
+	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(BUILD)/views $(STAMPS)

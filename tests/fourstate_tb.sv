@@ -86,10 +86,14 @@ module fourstate_tb;
                     errors = errors + 1;
                     $display("fourstate: reg_rdata unknown at cycle %0d", cycle);
                 end
+`ifndef FINAL_NETLIST
+                // In the netlists scan_out is the last flop of each chain,
+                // which holds data without a reset in function mode
                 if ($isunknown(scan_out)) begin
                     errors = errors + 1;
                     $display("fourstate: scan_out unknown at cycle %0d", cycle);
                 end
+`endif
             end
         end
         if (errors == 0) begin
