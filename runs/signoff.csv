@@ -1,4 +1,21 @@
 name,figure,value
+afyon_cabac,bench_batch_cycles,12
+afyon_cabac,bench_busy_end_ns,1599.4
+afyon_cabac,bench_busy_start_ns,634
+afyon_cabac,bench_latency_cycles,20
+afyon_cabac,cell_area_um2,1821.6
+afyon_cabac,core_area_um2,185453
+afyon_cabac,die_area_um2,197028
+afyon_cabac,excepted_endpoints,1018
+afyon_cabac,exceptions,26
+afyon_cabac,hold_slack_ns,0.008235
+afyon_cabac,max_delays_ns,0.952
+afyon_cabac,period_ns,0.952
+afyon_cabac,power_mw,155.87
+afyon_cabac,setup_slack_ns,0.041566
+afyon_cabac,synth_cells,6646
+afyon_cabac,timed_endpoints,13676
+afyon_cabac,wire_length_um,517329
 cabac_lane,bench_batch_cycles,12
 cabac_lane,bench_busy_end_ns,1599.4
 cabac_lane,bench_busy_start_ns,634
