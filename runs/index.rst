@@ -213,3 +213,41 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,497 (73%)
      - `lane ECO <lane_eco.rst>`_
+   * - 13
+     - 9a1ce89
+     - ``cabac_lane``
+     - final and views, the router's own options moved into hooks; same DEF as run 12; own checks pass
+     - +10.0
+     - 0
+     - +1.1
+     - 1,688 tracks on 1,658 edges, all with free tracks
+     - 0
+     - 10,821 (65.9%)
+     - `own checks <own_checks.rst>`_
+   * - 13
+     - 9a1ce89
+     - ``afyon_cabac``
+     - final and views; same DEF as run 12; whole sign-off OPEN on two ``tool:`` rows; flat timing +10.0 ps setup, +1.05 ps hold, 52.8 ps skew
+     - +44.1
+     - 0
+     - +8.4
+     - 6 tracks on 6 edges
+     - 0
+     - 135,497 (73%)
+     - `top sign-off <top_signoff.rst>`_
+
+Run 13 rebuilt both levels from a clean build folder after the router's own
+options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
+DEFs, netlists and lane timing views are byte for byte those of run 12, so
+the sign-off runs on run 12's layout stand for it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c9bac41, the last change to ``rtl/`` and
+``sim/``, once both levels had reached GDS, the lane had given SIGNOFF PASS,
+the top had given SIGNOFF OPEN on the two sign-off limitations alone, and
+coverage stood at 98.8% of lines and 98.2% of branches in the lane and 99.0%
+and 98.6% at the top. None of runs 1 to 13 called for an RTL change. A later
+change needs a reason from a report, a review or a failing test, and is
+recorded here.
