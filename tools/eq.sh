@@ -8,6 +8,10 @@ if [ $# -lt 3 ]; then
 fi
 level=$1
 netlist=$(realpath "$2")
+reference=""
+if [ -n "${EQ_REFERENCE_NETLIST:-}" ]; then
+    reference=$(realpath "$EQ_REFERENCE_NETLIST")
+fi
 work=$3
 stages=${4:-}
 root=$(pwd)
@@ -65,7 +69,8 @@ rtl=("$root"/rtl/*.v)
     -o in/ref.v "${rtl[@]}" > ref.log 2>&1
 echo "eq: reference written, $(wc -l < in/ref.findings) findings"
 
-# Turn the scan outputs of the netlist into plain wires
+# Turn the scan outputs of a netlist into plain wires
+strip_scan_out() {
 awk '
     !done && /^module / { collecting = 1 }
     collecting {
@@ -81,10 +86,21 @@ awk '
     }
     /^[ \t]*output[ \t]+\[15:0\][ \t]+scan_out[ \t]*;/ { sub(/output/, "wire") }
     { print }
-' "$netlist" > in/net.v
-if grep -q "output .*scan_out" in/net.v; then
-    echo "eq: scan_out is still an output of the netlist copy" >&2
+' "$1" > "$2"
+if grep -q "output .*scan_out" "$2"; then
+    echo "eq: scan_out is still an output of $2" >&2
     exit 3
+fi
+}
+strip_scan_out "$netlist" in/net.v
+
+# Take another netlist as the reference where one is given, such as the base
+# revision's final netlist for the refit. The RTL reference above still
+# gives the black boxes.
+if [ -n "$reference" ]; then
+    strip_scan_out "$reference" in/ref.v
+    stages=""
+    echo "eq: reference is the netlist $reference"
 fi
 
 # Tie the lanes' scan inputs on both sides at the top
