@@ -73,8 +73,25 @@ $(BUILD)/$(TOP_LEVEL)/eq/passed: $(TOP_EQ_STAMP) $(TOP_EQ_NETLIST)
 	    bash tools/eq.sh $(TOP_LEVEL) $(TOP_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/stages
 	touch $@
 
+# The refit proves its netlist against the RTL and against the base's
+REFIT_BUILD := $(BUILD)/$(TOP_LEVEL)_refit
+REFIT_EQ_NETLIST ?= $(REFIT_BUILD)/final/$(TOP_LEVEL).v
+REFIT_EQ_STAMP := $(call stamp,$(TOP_LEVEL)_refit.eq,$(RTL) tools/eq.sh,$(EQUIV) $(EQUIV_VERSION) $(REFIT_EQ_NETLIST))
+
+$(REFIT_BUILD)/eq/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST)
+	@echo "eq: $(TOP_LEVEL) refit against the RTL"
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/stages
+	touch $@
+
+$(REFIT_BUILD)/eq_base/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST) $(TOP_EQ_NETLIST)
+	@echo "eq: $(TOP_LEVEL) refit against the base netlist"
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) EQ_REFERENCE_NETLIST=$(TOP_EQ_NETLIST) \
+	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D)
+	touch $@
+
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -86,25 +103,33 @@ lane-eq: $(BUILD)/$(LANE_LEVEL)/eq/passed
 
 top-eq: $(BUILD)/$(TOP_LEVEL)/eq/passed
 
-eq: lane-eq top-eq
+refit-eq: $(REFIT_BUILD)/eq/passed $(REFIT_BUILD)/eq_base/passed
+
+eq: lane-eq top-eq refit-eq
 
 # Four-state reset check of the RTL: no control output unknown after reset
 fourstate:
 	$(SIM_RUN) $(RTL) sim/fakeram_256x128.v sim/ICGx2_ASAP7_75t_L.v tests/fourstate_tb.sv $(SIM_TOP) fourstate_tb
 
 # Four-state reset check of the final netlists
-fourstate-final: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
+fourstate-final: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v \
+		$(REFIT_BUILD)/final/$(TOP_LEVEL).v
 	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/fourstate_final.sh
+	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" FOURSTATE_BUILD=$(BUILD)/fourstate_final_refit \
+	    bash tests/fourstate_final.sh $(REFIT_BUILD)/final/$(TOP_LEVEL).v
 
 # Scan shift through every chain of the final netlists
-scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v
+scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v \
+		$(REFIT_BUILD)/final/$(TOP_LEVEL).v
 	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/scan_shift.sh
+	SIM_RUN="$(SIM_GATE_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/scan_shift.sh \
+	    --build $(BUILD)/scan_shift_refit --top $(REFIT_BUILD)/final/$(TOP_LEVEL).v
 
 # Full sign-off: rebuild both levels to GDS and the hand-off views, run the
 # sign-off command on the lane and then the top, then the project's own
 # scripts. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-lane signoff-top check-final flat-timing scan-shift fourstate fourstate-final eq check-route
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-refit check-final flat-timing scan-shift fourstate fourstate-final eq check-route
 
 signoff:
 	$(MAKE) final views
@@ -122,6 +147,9 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
 
+signoff-refit:
+	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
+
 # Empty the build folder, which is a link, but keep the link itself
 clean:
-	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(REFIT_BUILD) $(BUILD)/views $(STAMPS)

@@ -400,3 +400,39 @@ synchronizer's first stage. The ``clk_reg`` flip-flops form the head of chain
 15, joined to its ``clk`` part by a lockup latch. Equivalence proofs hold
 ``scan_en`` at 0 and leave the scan outputs, and the lanes' scan inputs at
 the top, out of the comparison.
+
+Refit
+-----
+
+The refit gives the RD cost block the strip along the south edge. The RTL,
+the synthesized netlist of the top and the chain order stay as they are, and
+the lanes keep their layout and views. Only the top is laid out again
+(``make refit-final``, build folder ``build/afyon_cabac_refit``).
+
+The refit's die is the base's without the strip, in the same frame: its south
+edge moves up from 0 to 8.64 um and its other edges stay. The core, the rows,
+the lanes, the power grid over the core and the north, west and east pins
+therefore keep their coordinates, and every south pin keeps its x and moves
+up by 8.64 um with the edge. You can place the refit at the base's origin,
+and only the RD cost block's side changes.
+
+================================ ========================= ================
+Item                             Refit                     Limit
+================================ ========================= ================
+Top die                          1,173.204 × 159.300 um,   south strip of
+                                 from y = 8.64 um          5% given away
+Aspect                           7.36 to 1                 about 7 to 1
+Lane utilization                 65.9%, lanes unchanged    at most 66%
+Pins                             north, west, east same;   as the base
+                                 south moved 8.64 um up
+================================ ========================= ================
+
+The refit's scan stitching must reuse the committed chain order of the base
+and stops if that order does not name exactly the netlist's flip-flops. Its
+final netlist is proved against the RTL and against the base's final netlist
+(``make refit-eq``), and sign-off holds it to the base's logic and pin order
+(``signoff run signoff/afyon_cabac.toml -D revision=refit``, whose
+``[frozen]`` table starts from the base's final layout). ``make views``
+writes the refit's views into ``build/views/afyon_cabac_refit`` with a table
+of every signal pin's coordinates in both revisions
+(``pin_comparison.rpt``).

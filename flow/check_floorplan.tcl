@@ -10,6 +10,8 @@ if {[info exists ::env(SCAN_ORDER_FILE)]} {
     set scan_order_file $::env(SCAN_ORDER_FILE)
 }
 set kind [expr {$level eq "cabac_lane" ? "lane" : "top"}]
+set planned_width $die_width
+set planned_height $die_height
 
 # Targets of the specification
 set target(utilization) 0.60
@@ -60,6 +62,10 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / $micron}]
 set die_height [expr {[$die dy] / $micron}]
+set die_x0 [expr {[$die xMin] / $micron}]
+set die_y0 [expr {[$die yMin] / $micron}]
+set die_x1 [expr {[$die xMax] / $micron}]
+set die_y1 [expr {[$die yMax] / $micron}]
 set core [$block getCoreArea]
 
 proc box_um {box} {
@@ -93,7 +99,7 @@ foreach inst [$block getInsts] {
 
 # Check the outline
 if {$level eq "cabac_lane"} {
-    report_item [expr {abs($die_width - $::die_width) < 0.001 && abs($die_height - $::die_height) < 0.001}] \
+    report_item [expr {abs($die_width - $planned_width) < 0.001 && abs($die_height - $planned_height) < 0.001}] \
         outline [format "%.3f x %.3f um" $die_width $die_height]
     set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -107,9 +113,17 @@ if {$level eq "cabac_lane"} {
     set aspect [expr {$die_width / $die_height}]
     report_item [expr {$aspect >= $target(aspect_low) && $aspect <= $target(aspect_high)}] \
         "outline aspect" [format "%.3f x %.3f um, %.2f to 1" $die_width $die_height $aspect]
-    set strip_share [expr {$strip_height / $die_height}]
-    report_item [expr {$strip_share >= $target(strip_share)}] "refit strip" \
-        [format "%.2f um, %.2f%% of the height" $strip_height [expr {$strip_share * 100}]]
+    if {$revision eq "base"} {
+        set strip_share [expr {$strip_height / $die_height}]
+        report_item [expr {$strip_share >= $target(strip_share) && $die_y0 == 0.0}] "refit strip" \
+            [format "%.2f um, %.2f%% of the height" $strip_height [expr {$strip_share * 100}]]
+    } else {
+        set strip_share [expr {$strip_height / ($die_height + $strip_height)}]
+        report_item [expr {$strip_share >= $target(strip_share) && abs($die_y0 - $strip_height) < 0.001
+                && abs($die_y1 - $planned_height) < 0.001 && abs($die_x1 - $planned_width) < 0.001}] "refit outline" \
+            [format "south edge %.2f um up, %.2f%% of the base's height; north edge at %.2f um" \
+                $die_y0 [expr {$strip_share * 100}] $die_y1]
+    }
 }
 
 # Check macro places and orientations
@@ -181,7 +195,7 @@ foreach inst $macros {
         [expr {$x1 + $halo}] [expr {$y1 + $halo}]]]
 }
 if {$level eq "afyon_cabac"} {
-    lappend blocked [list strip [list 0 0 $die_width $strip_height]]
+    lappend blocked [list strip [list 0 0 $die_x1 $strip_height]]
 }
 set intruders {}
 foreach inst $cells {
@@ -199,7 +213,7 @@ report_item [expr {[llength $intruders] == 0}] keep-outs \
 if {$level eq "afyon_cabac"} {
     set strip_rows 0
     foreach row [$block getRows] {
-        if {[overlaps [box_um [$row getBBox]] [list 0 0 $die_width $strip_height]]} {
+        if {[overlaps [box_um [$row getBBox]] [list 0 0 $die_x1 $strip_height]]} {
             incr strip_rows
         }
     }
@@ -208,18 +222,18 @@ if {$level eq "afyon_cabac"} {
 
 # Find the edge that a pin lies on
 proc pin_edge {bterm} {
-    global micron die_width die_height
+    global micron die_x0 die_y0 die_x1 die_y1
     set edges {}
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             lassign [box_um $box] x0 y0 x1 y1
-            if {$y1 >= $die_height - 1e-6} {
+            if {$y1 >= $die_y1 - 1e-6} {
                 lappend edges north
-            } elseif {$y0 <= 1e-6} {
+            } elseif {$y0 <= $die_y0 + 1e-6} {
                 lappend edges south
-            } elseif {$x0 <= 1e-6} {
+            } elseif {$x0 <= $die_x0 + 1e-6} {
                 lappend edges west
-            } elseif {$x1 >= $die_width - 1e-6} {
+            } elseif {$x1 >= $die_x1 - 1e-6} {
                 lappend edges east
             } else {
                 lappend edges inside

@@ -462,7 +462,8 @@ if {[file exists $pending_file]} {
     foreach line [split [read $handle] "\n"] {
         set key [lindex [split [string trim $line]] 0]
         lassign [split $key :] name check
-        if {![string match #* $key] && $check eq "slack" && [string match $name $level]} {
+        if {![string match #* $key] && $check eq "slack"
+                && ([string match $name $level] || [string match $name $level-$revision])} {
             lappend listed $key
         }
     }

@@ -7,6 +7,7 @@ set start_time [clock milliseconds]
 # and the top's list the lane's own timing views.
 source flow/afyon_cabac/settings.tcl
 set lane_count_wanted $lane_count
+set top_build [expr {$revision eq "refit" ? "afyon_cabac_refit" : "afyon_cabac"}]
 source flow/cabac_lane/settings.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -56,8 +57,8 @@ figure corner $corner - info
 # Inputs
 # The parasitics default to the views of each level at this corner.
 set lane_netlist build/cabac_lane/final/cabac_lane.v
-set top_netlist build/afyon_cabac/final/afyon_cabac.v
-set top_spef build/views/afyon_cabac/afyon_cabac_$corner.spef
+set top_netlist build/$top_build/final/afyon_cabac.v
+set top_spef build/views/$top_build/afyon_cabac_$corner.spef
 if {[info exists ::env(TOP_SPEF)]} {
     set top_spef $::env(TOP_SPEF)
 }

@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 
 # Make the outline, rows and tracks
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
+    -die_area [list 0 $die_bottom $die_width $die_height] \
     -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -116,8 +116,8 @@ proc place_edge_pins {edge layer_name groups} {
         set high [$die xMax]
     } else {
         set tracks [$grid getGridY]
-        set low [$die yMin]
-        set high [$die yMax]
+        set low [expr {round([lindex $::pin_frame 1] * $micron)}]
+        set high [expr {round([lindex $::pin_frame 3] * $micron)}]
     }
     set origin [lindex $tracks 0]
     set pitch [expr {[lindex $tracks 1] - $origin}]

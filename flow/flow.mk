@@ -31,6 +31,17 @@ TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR
 TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
+REFIT_FLOORPLAN_STAMP := $(call stamp,afyon_cabac_refit.floorplan,$(TOP)/synth/afyon_cabac.v \
+	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
+	flow/scan_swap.tcl,$(PNR_ID))
+REFIT_PLACE_STAMP := $(call stamp,afyon_cabac_refit.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS) \
+	flow/scan/afyon_cabac.chains,$(PNR_ID))
+REFIT_CTS_STAMP := $(call stamp,afyon_cabac_refit.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
+REFIT_ROUTE_STAMP := $(call stamp,afyon_cabac_refit.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
+REFIT_ECO_STAMP := $(call stamp,afyon_cabac_refit.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
+REFIT_FINAL_STAMP := $(call stamp,afyon_cabac_refit.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
+REFIT_VIEWS_STAMP := $(call stamp,afyon_cabac_refit.views,$(TOP_SETTINGS) flow/views.tcl \
+	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
 LANE_VIEWS_STAMP := $(call stamp,cabac_lane.views,$(LANE_SETTINGS) flow/views.tcl \
 	constraints/cabac_lane.func.sdc constraints/cabac_lane.shift.sdc,$(PNR_ID))
 TOP_VIEWS_STAMP := $(call stamp,afyon_cabac.views,$(TOP_SETTINGS) flow/views.tcl \
@@ -58,7 +69,8 @@ define run_step
 endef
 
 .PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
-	top-floorplan top-place top-cts top-route top-eco top-final place route eco final \
+	top-floorplan top-place top-cts top-route top-eco top-final refit-place refit-final \
+	place route eco final \
 	check-floorplan check-final check-route flat-timing pictures lane-early top-early views
 
 # Prove the latest netlist of each level against the RTL: the final one once
@@ -79,10 +91,10 @@ top-cts: $(TOP)/cts/cts.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/afyon_cabac.gds
-place: lane-place top-place
+place: lane-place top-place refit-place
 route: lane-route top-route
 eco: lane-eco top-eco
-final: lane-final top-final
+final: lane-final top-final refit-final
 
 # Lane floorplan, power grid and scan swap
 $(LANE)/floorplan/scan_swap.odb: $(LANE_FLOORPLAN_STAMP) $(LANE)/synth/cabac_lane.v
@@ -148,6 +160,40 @@ $(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/route/route.odb
 $(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/eco/eco.odb $(LANE)/final/cabac_lane.gds
 	$(call run_step,afyon_cabac,flow/finish.tcl,$(TOP)/logs/finish.log)
 
+# Refit revision of the top: the same synthesized netlist and chain order on
+# the die without the south strip, in a build folder of its own
+REFIT := build/afyon_cabac_refit
+REFIT_ENV := BUILD_DIR=$(REFIT) REVISION=refit
+
+$(REFIT)/floorplan/scan_swap.odb: $(REFIT_FLOORPLAN_STAMP) $(TOP)/synth/afyon_cabac.v \
+		$(LANE)/abstract/cabac_lane.lef
+	$(call run_step,afyon_cabac,flow/floorplan.tcl,$(REFIT)/logs/floorplan.log,$(REFIT_ENV))
+	$(call run_step,afyon_cabac,flow/afyon_cabac/pdn.tcl,$(REFIT)/logs/pdn.log,$(REFIT_ENV))
+	$(call run_step,afyon_cabac,flow/scan_swap.tcl,$(REFIT)/logs/scan_swap.log,$(REFIT_ENV))
+
+$(REFIT)/place/detail.odb: $(REFIT_PLACE_STAMP) $(REFIT)/floorplan/scan_swap.odb
+	$(call run_step,afyon_cabac,flow/place_global.tcl,$(REFIT)/logs/place_global.log,$(REFIT_ENV))
+	$(call run_step,afyon_cabac,flow/scan_stitch.tcl,$(REFIT)/logs/scan_stitch.log,$(REFIT_ENV))
+	$(call run_step,afyon_cabac,flow/place_detail.tcl,$(REFIT)/logs/place_detail.log,$(REFIT_ENV))
+
+$(REFIT)/cts/cts.odb: $(REFIT_CTS_STAMP) $(REFIT)/place/detail.odb
+	$(call run_step,afyon_cabac,flow/cts.tcl,$(REFIT)/logs/cts.log,$(REFIT_ENV))
+
+$(REFIT)/route/route.odb: $(REFIT_ROUTE_STAMP) $(REFIT)/cts/cts.odb
+	$(call run_step,afyon_cabac,flow/route.tcl,$(REFIT)/logs/route.log,$(REFIT_ENV))
+
+$(REFIT)/eco/eco.odb: $(REFIT_ECO_STAMP) $(REFIT)/route/route.odb
+	$(call run_step,afyon_cabac,flow/eco.tcl,$(REFIT)/logs/eco.log,$(REFIT_ENV) SIGNOFF_DIRS='')
+
+$(REFIT)/final/afyon_cabac.gds: $(REFIT_FINAL_STAMP) $(REFIT)/eco/eco.odb $(LANE)/final/cabac_lane.gds
+	$(call run_step,afyon_cabac,flow/finish.tcl,$(REFIT)/logs/finish.log,$(REFIT_ENV))
+
+$(REFIT)/place/detail.v: $(REFIT)/place/detail.odb ;
+$(REFIT)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.def $(REFIT)/final/afyon_cabac.v: $(REFIT)/final/afyon_cabac.gds ;
+
+refit-place: $(REFIT)/place/detail.odb
+refit-final: $(REFIT)/final/afyon_cabac.gds
+
 # Hand-off views of each level: GDS, netlist, abstract, constraints, and
 # parasitics and a timing model per corner, each corner in a session of its own
 VIEWS := build/views
@@ -168,12 +214,25 @@ $(VIEWS)/cabac_lane/cabac_lane.lef: $(LANE_VIEWS_STAMP) $(LANE)/final/cabac_lane
 $(VIEWS)/afyon_cabac/afyon_cabac.lef: $(TOP_VIEWS_STAMP) $(TOP)/final/afyon_cabac.gds
 	$(call write_views,afyon_cabac)
 
-views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
+$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef: $(REFIT_VIEWS_STAMP) $(REFIT)/final/afyon_cabac.gds
+	@mkdir -p $(VIEWS)/afyon_cabac_refit
+	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_SS.log,$(REFIT_ENV) CORNER=SS VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
+	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_FF.log,$(REFIT_ENV) CORNER=FF VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
+	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_TT.log,$(REFIT_ENV) CORNER=TT VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
+	cp $(REFIT)/final/afyon_cabac.gds $(REFIT)/final/afyon_cabac.v $(VIEWS)/afyon_cabac_refit/
+	cp constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc $(VIEWS)/afyon_cabac_refit/
+	rm -f $(VIEWS)/afyon_cabac_refit/*.views.sdc
+	python3 flow/compare_pins.py --base $(TOP)/final/afyon_cabac.def --refit $(REFIT)/final/afyon_cabac.def \
+	    --report $(VIEWS)/afyon_cabac_refit/pin_comparison.rpt
+
+views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
+	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
-check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
+check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb $(REFIT)/place/detail.odb
 	LEVEL=cabac_lane $(PNR) flow/check_floorplan.tcl
 	LEVEL=afyon_cabac $(PNR) flow/check_floorplan.tcl
+	LEVEL=afyon_cabac REVISION=refit DEF=$(REFIT)/place/detail.def $(PNR) flow/check_floorplan.tcl
 
 # Flat timing of the top with every lane's netlist and parasitics, at both
 # corners and in both modes
@@ -182,43 +241,52 @@ check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
 FLAT_PNR := $(subst -threads $(THREADS),-threads 4,$(PNR))
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
-flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef
-	@mkdir -p build/flat
+flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
+		$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
+	@mkdir -p build/flat build/flat_refit
 	@status=0; \
-	for run in $(FLAT_RUNS); do \
-		echo "flat: $$run"; \
-		if MODE=$${run%_*} CORNER=$${run#*_} timeout 600 $(FLAT_PNR) flow/flat_timing.tcl \
-				> build/flat/$$run.log 2>&1; then \
-			echo "flat: $$run passed"; \
-		else \
-			grep ' fail' build/flat/$$run.rpt 2>/dev/null || tail -n 20 build/flat/$$run.log; \
-			echo "flat: $$run failed, see build/flat/$$run.log"; \
-			status=1; \
-		fi; \
+	for revision in base refit; do \
+		dir=build/flat$$([ $$revision = refit ] && echo _refit); \
+		for run in $(FLAT_RUNS); do \
+			echo "flat: $$revision $$run"; \
+			if REVISION=$$revision FLAT_DIR=$$dir MODE=$${run%_*} CORNER=$${run#*_} \
+					timeout 600 $(FLAT_PNR) flow/flat_timing.tcl > $$dir/$$run.log 2>&1; then \
+				echo "flat: $$revision $$run passed"; \
+			else \
+				grep ' fail' $$dir/$$run.rpt 2>/dev/null || tail -n 20 $$dir/$$run.log; \
+				echo "flat: $$revision $$run failed, see $$dir/$$run.log"; \
+				status=1; \
+			fi; \
+		done; \
 	done; \
 	exit $$status
 
 # Gate each routed level on its constraints, timing, macros, supplies,
 # wires and router DRC, and run both levels before failing
-check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb
+check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.odb
 	@failed=0; \
-	for level in cabac_lane afyon_cabac; do \
-		echo "check-route: $$level"; \
+	for build in cabac_lane afyon_cabac afyon_cabac_refit; do \
+		level=$${build%_refit}; \
+		revision=$$([ $$build = $$level ] && echo base || echo refit); \
+		echo "check-route: $$build"; \
 		start=$$(date +%s); \
-		if LEVEL=$$level BUILD_DIR=build/$$level timeout 1800 $(PNR) flow/check_route.tcl; then \
-			echo "check-route: $$level passed in $$(( $$(date +%s) - start )) s"; \
+		if LEVEL=$$level REVISION=$$revision BUILD_DIR=build/$$build timeout 1800 $(PNR) flow/check_route.tcl; then \
+			echo "check-route: $$build passed in $$(( $$(date +%s) - start )) s"; \
 		else \
-			echo "check-route: $$level failed"; \
+			echo "check-route: $$build failed"; \
 			failed=1; \
 		fi; \
 	done; \
 	exit $$failed
 
 # Hold both routed levels to the same targets, and count their Vt mix
-check-final: $(LANE)/final/cabac_lane.gds $(TOP)/final/afyon_cabac.gds
+check-final: $(LANE)/final/cabac_lane.gds $(TOP)/final/afyon_cabac.gds $(REFIT)/final/afyon_cabac.gds
 	LEVEL=cabac_lane DEF=$(LANE)/final/cabac_lane.def $(PNR) flow/check_floorplan.tcl
 	LEVEL=afyon_cabac DEF=$(TOP)/final/afyon_cabac.def $(PNR) flow/check_floorplan.tcl
+	LEVEL=afyon_cabac REVISION=refit DEF=$(REFIT)/final/afyon_cabac.def $(PNR) flow/check_floorplan.tcl
 	python3 flow/check_vt.py --lane $(LANE)/final/cabac_lane.v --top $(TOP)/final/afyon_cabac.v
+	python3 flow/check_vt.py --lane $(LANE)/final/cabac_lane.v --top $(REFIT)/final/afyon_cabac.v
+	python3 flow/compare_pins.py --base $(TOP)/final/afyon_cabac.def --refit $(REFIT)/final/afyon_cabac.def
 
 # Pictures of both placed levels
 pictures: $(LANE)/place/detail.odb $(TOP)/place/detail.odb

@@ -27,7 +27,22 @@ set south_band 16.20
 set north_band 20.25
 set die_width 1173.204
 set die_height 167.94
+set die_bottom 0.0
 set core_area {0.54 9.18 1172.664 167.40}
+
+# Refit revision
+#
+# The RD cost block takes the strip. The die's south edge moves up by the
+# strip's height in the same frame, so the core, the rows, the lanes and the
+# north, west and east pins keep their coordinates, and the south pins keep
+# their x and move up with the edge. West and east pins are spread over the
+# base's edges in both revisions.
+set pin_frame [list 0.0 0.0 $die_width $die_height]
+set revision base
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "refit"} {
+    set revision refit
+    set die_bottom $strip_height
+}
 
 # Libraries
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

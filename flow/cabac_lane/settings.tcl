@@ -19,6 +19,9 @@
 
 set die_width 135.864
 set die_height 122.850
+set die_bottom 0.0
+set pin_frame [list 0.0 0.0 $die_width $die_height]
+set revision base
 set core_area {0.54 0.54 135.324 122.31}
 set target_utilization 0.60
 
