@@ -1,11 +1,10 @@
 # Afyon-CABAC top level
-include = "signoff/afyon_cabac.limits.toml"
+# Both revisions: the base, and the refit with -D revision=refit
+include = ["signoff/afyon_cabac.limits.toml", "signoff/afyon_cabac.$revision.toml"]
 design = "design.json"
 
-[files]
-synth = "build/afyon_cabac/synth/afyon_cabac.v"
-def = "build/afyon_cabac/final/afyon_cabac.def"
-gds = "build/afyon_cabac/final/afyon_cabac.gds"
+[vars]
+revision = "base"
 
 # Port budgets beside the specification's
 # The scan ports keep 40% of the period outside the block in function mode
