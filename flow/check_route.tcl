@@ -416,6 +416,11 @@ if {[file exists $build_dir/eco/drc.rpt] && [file exists $build_dir/route/route.
     set drc_report $build_dir/eco/drc.rpt
     set drc_base $build_dir/route/route.odb
 }
+if {$revision eq "refit"} {
+    # The refit's only routing is its ECO on the base's routed layout
+    set drc_report $build_dir/eco/drc.rpt
+    set drc_base $base_routed_db
+}
 if {[info exists ::env(DRC_REPORT)]} {
     set drc_report $::env(DRC_REPORT)
     set drc_base ""

@@ -31,14 +31,7 @@ TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR
 TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
-REFIT_FLOORPLAN_STAMP := $(call stamp,afyon_cabac_refit.floorplan,$(TOP)/synth/afyon_cabac.v \
-	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
-	flow/scan_swap.tcl,$(PNR_ID))
-REFIT_PLACE_STAMP := $(call stamp,afyon_cabac_refit.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS) \
-	flow/scan/afyon_cabac.chains,$(PNR_ID))
-REFIT_CTS_STAMP := $(call stamp,afyon_cabac_refit.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
-REFIT_ROUTE_STAMP := $(call stamp,afyon_cabac_refit.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
-REFIT_ECO_STAMP := $(call stamp,afyon_cabac_refit.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
+REFIT_ECO_STAMP := $(call stamp,afyon_cabac_refit.eco,$(TOP_SETTINGS) flow/refit_start.tcl $(PNR_HOOKS),$(PNR_ID))
 REFIT_FINAL_STAMP := $(call stamp,afyon_cabac_refit.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
 REFIT_VIEWS_STAMP := $(call stamp,afyon_cabac_refit.views,$(TOP_SETTINGS) flow/views.tcl \
 	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
@@ -69,7 +62,7 @@ define run_step
 endef
 
 .PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
-	top-floorplan top-place top-cts top-route top-eco top-final refit-place refit-final \
+	top-floorplan top-place top-cts top-route top-eco top-final refit-final \
 	place route eco final \
 	check-floorplan check-final check-route flat-timing pictures lane-early top-early views
 
@@ -91,7 +84,7 @@ top-cts: $(TOP)/cts/cts.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/afyon_cabac.gds
-place: lane-place top-place refit-place
+place: lane-place top-place
 route: lane-route top-route
 eco: lane-eco top-eco
 final: lane-final top-final refit-final
@@ -160,38 +153,20 @@ $(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/route/route.odb
 $(TOP)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(TOP)/eco/eco.odb $(LANE)/final/cabac_lane.gds
 	$(call run_step,afyon_cabac,flow/finish.tcl,$(TOP)/logs/finish.log)
 
-# Refit revision of the top: the same synthesized netlist and chain order on
-# the die without the south strip, in a build folder of its own
+# Refit revision of the top: an ECO on the base's routed layout that cuts the
+# strip off the die, moves the south pins up with the edge and routes their
+# nets again, in a build folder of its own
 REFIT := build/afyon_cabac_refit
 REFIT_ENV := BUILD_DIR=$(REFIT) REVISION=refit
 
-$(REFIT)/floorplan/scan_swap.odb: $(REFIT_FLOORPLAN_STAMP) $(TOP)/synth/afyon_cabac.v \
-		$(LANE)/abstract/cabac_lane.lef
-	$(call run_step,afyon_cabac,flow/floorplan.tcl,$(REFIT)/logs/floorplan.log,$(REFIT_ENV))
-	$(call run_step,afyon_cabac,flow/afyon_cabac/pdn.tcl,$(REFIT)/logs/pdn.log,$(REFIT_ENV))
-	$(call run_step,afyon_cabac,flow/scan_swap.tcl,$(REFIT)/logs/scan_swap.log,$(REFIT_ENV))
-
-$(REFIT)/place/detail.odb: $(REFIT_PLACE_STAMP) $(REFIT)/floorplan/scan_swap.odb
-	$(call run_step,afyon_cabac,flow/place_global.tcl,$(REFIT)/logs/place_global.log,$(REFIT_ENV))
-	$(call run_step,afyon_cabac,flow/scan_stitch.tcl,$(REFIT)/logs/scan_stitch.log,$(REFIT_ENV))
-	$(call run_step,afyon_cabac,flow/place_detail.tcl,$(REFIT)/logs/place_detail.log,$(REFIT_ENV))
-
-$(REFIT)/cts/cts.odb: $(REFIT_CTS_STAMP) $(REFIT)/place/detail.odb
-	$(call run_step,afyon_cabac,flow/cts.tcl,$(REFIT)/logs/cts.log,$(REFIT_ENV))
-
-$(REFIT)/route/route.odb: $(REFIT_ROUTE_STAMP) $(REFIT)/cts/cts.odb
-	$(call run_step,afyon_cabac,flow/route.tcl,$(REFIT)/logs/route.log,$(REFIT_ENV))
-
-$(REFIT)/eco/eco.odb: $(REFIT_ECO_STAMP) $(REFIT)/route/route.odb
-	$(call run_step,afyon_cabac,flow/eco.tcl,$(REFIT)/logs/eco.log,$(REFIT_ENV) SIGNOFF_DIRS='')
+$(REFIT)/eco/eco.odb: $(REFIT_ECO_STAMP) $(TOP)/eco/eco.odb
+	$(call run_step,afyon_cabac,flow/refit_start.tcl,$(REFIT)/logs/refit_start.log,$(REFIT_ENV))
 
 $(REFIT)/final/afyon_cabac.gds: $(REFIT_FINAL_STAMP) $(REFIT)/eco/eco.odb $(LANE)/final/cabac_lane.gds
 	$(call run_step,afyon_cabac,flow/finish.tcl,$(REFIT)/logs/finish.log,$(REFIT_ENV))
 
-$(REFIT)/place/detail.v: $(REFIT)/place/detail.odb ;
 $(REFIT)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.def $(REFIT)/final/afyon_cabac.v: $(REFIT)/final/afyon_cabac.gds ;
 
-refit-place: $(REFIT)/place/detail.odb
 refit-final: $(REFIT)/final/afyon_cabac.gds
 
 # Hand-off views of each level: GDS, netlist, abstract, constraints, and
@@ -229,10 +204,9 @@ views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
 	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
-check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb $(REFIT)/place/detail.odb
+check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
 	LEVEL=cabac_lane $(PNR) flow/check_floorplan.tcl
 	LEVEL=afyon_cabac $(PNR) flow/check_floorplan.tcl
-	LEVEL=afyon_cabac REVISION=refit DEF=$(REFIT)/place/detail.def $(PNR) flow/check_floorplan.tcl
 
 # Flat timing of the top with every lane's netlist and parasitics, at both
 # corners and in both modes
@@ -246,7 +220,8 @@ flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac
 	@mkdir -p build/flat build/flat_refit
 	@status=0; \
 	for revision in base refit; do \
-		dir=build/flat$$([ $$revision = refit ] && echo _refit); \
+		dir=build/flat; \
+		if [ $$revision = refit ]; then dir=build/flat_refit; fi; \
 		for run in $(FLAT_RUNS); do \
 			echo "flat: $$revision $$run"; \
 			if REVISION=$$revision FLAT_DIR=$$dir MODE=$${run%_*} CORNER=$${run#*_} \

@@ -134,13 +134,9 @@ if {[file exists $scan_order_file]} {
         && [lsort $stored_names] eq [lsort $flop_names]} {
         set chains $stored
         puts "scan order: reused $scan_order_file"
-    } elseif {$revision eq "refit"} {
-        error "scan order: $scan_order_file does not match the netlist, and the refit must keep the base's order"
     } else {
         puts "scan order: $scan_order_file does not match the netlist, ordering anew"
     }
-} elseif {$revision eq "refit"} {
-    error "scan order: the refit needs the base's $scan_order_file"
 }
 
 # Order anew in stripes from west to east. Where a second clock leads the

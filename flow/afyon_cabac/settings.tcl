@@ -42,6 +42,7 @@ set revision base
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "refit"} {
     set revision refit
     set die_bottom $strip_height
+    set base_routed_db build/afyon_cabac/eco/eco.odb
 }
 
 # Libraries
