@@ -405,16 +405,21 @@ Refit
 -----
 
 The refit gives the RD cost block the strip along the south edge. The RTL,
-the synthesized netlist of the top and the chain order stay as they are, and
-the lanes keep their layout and views. Only the top is laid out again
-(``make refit-final``, build folder ``build/afyon_cabac_refit``).
+the netlists of both levels and the lanes' layout and views stay as they
+are. The refit is an ECO on the base's routed top (``make refit-final``,
+build folder ``build/afyon_cabac_refit``): it cuts the strip off the die,
+lays the tracks again from the new edge, moves every south pin up with the
+edge at its own x and routes only those pins' nets again. Every cell, clock
+tree and other wire of the base stays where it is, because the strip held no
+rows, cells or wires but the south pins' (the ECO stops if anything else
+reaches into it).
 
 The refit's die is the base's without the strip, in the same frame: its south
 edge moves up from 0 to 8.64 um and its other edges stay. The core, the rows,
-the lanes, the power grid over the core and the north, west and east pins
-therefore keep their coordinates, and every south pin keeps its x and moves
-up by 8.64 um with the edge. You can place the refit at the base's origin,
-and only the RD cost block's side changes.
+the lanes, the power grid and the north, west and east pins therefore keep
+their coordinates, and every south pin keeps its x and moves up by 8.64 um.
+You can place the refit at the base's origin, and only the RD cost block's
+side changes.
 
 ================================ ========================= ================
 Item                             Refit                     Limit
@@ -427,12 +432,10 @@ Pins                             north, west, east same;   as the base
                                  south moved 8.64 um up
 ================================ ========================= ================
 
-The refit's scan stitching must reuse the committed chain order of the base
-and stops if that order does not name exactly the netlist's flip-flops. Its
-final netlist is proved against the RTL and against the base's final netlist
-(``make refit-eq``), and sign-off holds it to the base's logic and pin order
-(``signoff run signoff/afyon_cabac.toml -D revision=refit``, whose
-``[frozen]`` table starts from the base's final layout). ``make views``
+The refit's final netlist is proved against the RTL and against the base's
+final netlist (``make refit-eq``), and sign-off holds it to the base's logic
+and pin order (``signoff run signoff/afyon_cabac.toml -D revision=refit``,
+whose ``[frozen]`` table starts from the base's final layout). ``make views``
 writes the refit's views into ``build/views/afyon_cabac_refit`` with a table
 of every signal pin's coordinates in both revisions
 (``pin_comparison.rpt``).

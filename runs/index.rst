@@ -236,6 +236,40 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 135,497 (73%)
      - `top sign-off <top_signoff.rst>`_
 
+   * - 14
+     - 6dac6d4
+     - ``afyon_cabac`` refit
+     - final, new layout of the synthesized netlist; flat setup −10.7 ps
+     - +8.8
+     - 0
+     - +9.2
+     - not kept
+     - 0
+     - 1,173.2 × 159.3 um
+     - `refit <refit.rst>`_
+   * - 15
+     - not committed
+     - ``afyon_cabac`` refit
+     - final, base's placement with new trees and routing; flat setup −5.3 ps
+     - +15.1
+     - 0
+     - +8.6
+     - not kept
+     - 0
+     - 1,173.2 × 159.3 um
+     - `refit <refit.rst>`_
+   * - 16
+     - 4f53dac
+     - ``afyon_cabac`` refit
+     - ECO on the base's routed layout and final; flat and own checks pass
+     - +44.1
+     - 0
+     - +8.4
+     - south pins' nets only
+     - 0
+     - 135,468 (73%), 1,173.2 × 159.3 um
+     - `refit <refit.rst>`_
+
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
 DEFs, netlists and lane timing views are byte for byte those of run 12, so

@@ -196,3 +196,25 @@ fails::
     0 passed, 1 failed
     ERROR: tests/fourstate_tb.sv:105: fourstate: control output unknown after reset
     FOURSTATE FAIL
+
+Pin-coordinate comparison of the refit
+--------------------------------------
+
+``flow/compare_pins.py`` reads the pin sections of the base's and the
+refit's final DEFs and fails unless every north, west and east signal pin
+keeps its place, layer and shape, and every south pin keeps its x, order
+and pitch and moves up exactly as far as the die's south edge. On run 16 it
+passes for all 625 signal pins. In a copy of the refit's DEF with
+``cand_data[0]`` moved one M5 track east it fails::
+
+    FAIL  pins: cand_data[0] on the north edge moved by (0.144, 0.000) um; wanted (0, 0.000)
+
+The floorplan check holds the refit's die to the base's less the strip. Run
+on the base's DEF as if it were the refit's, it fails::
+
+    FAIL  refit outline                south edge 0.00 um up, 4.89% of the base's height; north edge at 167.94 um
+
+The same check first failed on the true refit too, because it compared the
+die's top with a figure that it had just overwritten with the measured
+height. The lane's outline item had the same fault and compared the die with
+itself. Both now compare with the settings' values.
