@@ -68,7 +68,7 @@ Findings
      - serious
      - The chain order is a committed file that later layouts reuse. Proofs
        hold ``scan_en`` at 0 and leave the scan outputs out.
-     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``). The refit is not built yet.
+     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``); the refit (run 16) keeps the base's chains, passes the same scan shift, and ``make refit-eq`` proves its netlist against the RTL and the base's (``runs/refit.rst``).
    * - R7
      - IR drop judged at TT. A grid at 81% of its limit at TT is 1.23 times
        over it at SS.
@@ -110,7 +110,7 @@ Findings
      - minor
      - The top's south band holds the strip from the start. The lanes are the
        same in both revisions.
-     - ``make check-floorplan`` and ``make check-final`` on run 12 (refit strip 5.14% of the height, no rows in it; lane utilization 65.9% routed). The refit is not built yet.
+     - ``make check-floorplan`` and ``make check-final`` on run 12 (refit strip 5.14% of the height, no rows in it; lane utilization 65.9% routed); the refit (run 16) leaves the lanes as they are and keeps the north, west and east pins' coordinates (``runs/refit.rst``).
    * - S1
      - Both slots full, batch C waits in the copies while its result leaves.
        C's commit finds no slot and is dropped, and C later takes a slot that
