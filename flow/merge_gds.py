@@ -37,5 +37,8 @@ unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected:
     raise SystemExit(f"merge: no GDS for {', '.join(unexpected)}")
 
-layout.write(out)
+# Write without timestamps, so that the same layout gives the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"merge: wrote {out}, top cell {top.name}")
