@@ -169,8 +169,9 @@ $(REFIT)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.def $(REFIT)/final/afy
 
 refit-final: $(REFIT)/final/afyon_cabac.gds
 
-# Hand-off views of each level: GDS, netlist, abstract, constraints, and
-# parasitics and a timing model per corner, each corner in a session of its own
+# Hand-off views of each level: routed database, GDS, netlist, abstract,
+# constraints, and parasitics and a timing model per corner, each corner in a
+# session of its own
 VIEWS := build/views
 
 define write_views
@@ -178,7 +179,7 @@ define write_views
 	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_SS.log,CORNER=SS VIEWS_DIR=$(VIEWS)/$(1))
 	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_FF.log,CORNER=FF VIEWS_DIR=$(VIEWS)/$(1))
 	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_TT.log,CORNER=TT VIEWS_DIR=$(VIEWS)/$(1))
-	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v $(VIEWS)/$(1)/
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/final/$(1).def build/$(1)/final/$(1).odb $(VIEWS)/$(1)/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS)/$(1)/
 	rm -f $(VIEWS)/$(1)/*.views.sdc
 endef
@@ -194,7 +195,8 @@ $(VIEWS)/afyon_cabac_refit/afyon_cabac.lef: $(REFIT_VIEWS_STAMP) $(REFIT)/final/
 	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_SS.log,$(REFIT_ENV) CORNER=SS VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
 	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_FF.log,$(REFIT_ENV) CORNER=FF VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
 	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_TT.log,$(REFIT_ENV) CORNER=TT VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
-	cp $(REFIT)/final/afyon_cabac.gds $(REFIT)/final/afyon_cabac.v $(VIEWS)/afyon_cabac_refit/
+	cp $(REFIT)/final/afyon_cabac.gds $(REFIT)/final/afyon_cabac.v $(REFIT)/final/afyon_cabac.def \
+	    $(REFIT)/final/afyon_cabac.odb $(VIEWS)/afyon_cabac_refit/
 	cp constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc $(VIEWS)/afyon_cabac_refit/
 	rm -f $(VIEWS)/afyon_cabac_refit/*.views.sdc
 	python3 flow/compare_pins.py --base $(TOP)/final/afyon_cabac.def --refit $(REFIT)/final/afyon_cabac.def \
