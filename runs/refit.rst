@@ -72,3 +72,37 @@ refit's final netlist is proved equal to the RTL and to the base's final
 netlist, the scan shift passes through all 16 chains and the four-state
 check passes. The lanes are the base's, so their utilization stays at 65.9%
 under the 66% limit.
+
+Sign-off of the refit
+---------------------
+
+The refit went through a whole run of the sign-off command with the base's
+configuration and limits
+(``signoff run signoff/afyon_cabac.toml -D revision=refit -j 8 --record``,
+about 45 minutes, on the layout of run 16 with the reproducible GDS of
+commit 9066589). It ends ``SIGNOFF OPEN`` on the same two ``tool:`` items as
+the base, and its ``[frozen]`` check, which starts from the base's final
+layout, finds no change to the logic or the pin order::
+
+    PASS  frozen       2 of 2 items passed, 85 s
+    OPEN  equiv        5 of 6 items passed, 346 s
+    OPEN  rtl          5 of 6 items passed, 446 s
+    PASS  mutants      2 of 2 items passed, 1726 s
+    PASS  drc          3 of 3 items passed, 2301 s
+        note: the deck ran on 378 of the die's 1888 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN afyon_cabac-refit (not signed off): 28 passed; open: equiv, rtl; not applicable: antenna, rebuilt, faults, record
+
+=============================== ==================== ====================
+Figure (sign-off)               Base                 Refit
+=============================== ==================== ====================
+``setup_slack_ns``              +0.0416              +0.0416
+``hold_slack_ns``               +0.0082              +0.0082
+``die_area_um2``                197,030              186,890
+IR drop, VDD and VSS            0.83% and 0.72%      0.83% and 0.72%
+``frozen logic``, ``pin_order`` not run              0 changes
+=============================== ==================== ====================
+
+The run wrote the refit's rows of ``runs/signoff.csv``. As in the base, DRC
+reads a sample of windows, and the mutant check's survivors are the kinds
+that the mutant record discusses.
