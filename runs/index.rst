@@ -285,3 +285,24 @@ coverage stood at 98.8% of lines and 98.2% of branches in the lane and 99.0%
 and 98.6% at the top. None of runs 1 to 13 called for an RTL change. A later
 change needs a reason from a report, a review or a failing test, and is
 recorded here.
+
+Release run
+-----------
+
+``make signoff`` ran once from a clean checkout of commit 99feddb, with an
+empty build folder (``SIGNOFF_JOBS=4``, ``THREADS=8``, about 2 h 50 min
+beside other runs). It rebuilt both levels, the refit and the views, and
+every own check passed: the final-layout checks and Vt mix, flat timing at
+SS and FF in both modes for both revisions, scan shift and the netlist
+four-state check for both revisions, the RTL four-state check, all five
+equivalence proofs and the routed-layout gate for all three layouts. The
+sign-off command gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the
+top, on the two ``tool:`` items. The refit's run failed one item more::
+
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for afyon_cabac-refit: run once with --record, and commit it
+    SIGNOFF FAIL afyon_cabac-refit (not signed off): 28 passed; failed: record; open: equiv, rtl
+
+That checkout predates commit bd75f7c, which added the refit's rows to
+``runs/signoff.csv`` from its recorded run, so the next release run should
+find them. It has not been run again since.
