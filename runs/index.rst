@@ -304,5 +304,7 @@ top, on the two ``tool:`` items. The refit's run failed one item more::
     SIGNOFF FAIL afyon_cabac-refit (not signed off): 28 passed; failed: record; open: equiv, rtl
 
 That checkout predates commit bd75f7c, which added the refit's rows to
-``runs/signoff.csv`` from its recorded run, so the next release run should
-find them. It has not been run again since.
+``runs/signoff.csv`` from its recorded run. On commit 07bc362,
+``signoff run signoff/afyon_cabac.toml -D revision=refit --only slack,record``
+passes the record item (4 of 4 figures within their bounds). The whole
+release run has not been repeated since.
