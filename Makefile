@@ -46,9 +46,9 @@ LANE_VIEW := $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
 TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
 TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl $(LANE_VIEW),$(SYNTH) $(SYNTH_VERSION))
 
-$(LANE_VIEW): $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef ;
-
-$(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(LANE_VIEW)
+# The abstract step writes the view a moment before the LEF, so the netlist
+# follows the LEF's date, and the stamp follows the view's content.
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef
 	@echo "synth: $(TOP_LEVEL)"
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(TOP_LEVEL) $(@D) $(THREADS) $(LANE_VIEW) 2>&1 | tee $(@D)/synth.log

@@ -17,7 +17,8 @@ PNR_ID := $(PNR) $(PNR_VERSION)
 LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_lane.v \
 	constraints/cabac_lane.func.sdc $(LANE_SETTINGS) flow/floorplan.tcl flow/cabac_lane/pdn.tcl \
 	flow/scan_swap.tcl,$(PNR_ID))
-LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS),$(PNR_ID))
+LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS) \
+	flow/scan/cabac_lane.chains,$(PNR_ID))
 LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
 LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
 LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
@@ -26,7 +27,8 @@ LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/ab
 TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
 	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
 	flow/scan_swap.tcl,$(PNR_ID))
-TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS),$(PNR_ID))
+TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS) \
+	flow/scan/afyon_cabac.chains,$(PNR_ID))
 TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
