@@ -101,3 +101,9 @@ max = 12
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# outline from the lanes at 60%: eight lane dies in a row with 8.04 um channels,
+# the north and south bands and the south strip, 1,173.204 x 167.940 um
+[[goal]]
+figure = "die_area_um2"
+max = 197100

@@ -31,3 +31,9 @@ top_supply_layer = "M5"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x128 = 2.0
+
+# outline at 60% starting utilization: 7,036 um2 of cells and 2,809 um2 of SRAMs
+# in a 16,408 um2 core, die 135.864 x 122.850 um
+[[goal]]
+figure = "die_area_um2"
+max = 16700
