@@ -48,14 +48,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports {cmt_valid cmt_data[*]}]
 # The chains carry nothing while scan_en is 0. Their ends keep the shift
 # mode's share of 40% of the period outside the block, so that they stay
 # timed.
-set_input_delay {*}$core_outside -max 381 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core_outside -max 381 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 381 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
-# Chain 15 starts at the clk_reg flops, so its input counts on that clock
-set_input_delay {*}$port_outside -max 381 [get_ports {scan_in[15]}]
-set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_outside -max 381 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chain 15 ends on the clk_reg flops, so its output counts on that clock
+set_output_delay {*}$port_outside -max 381 [get_ports {scan_out[15]}]
+set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[15]}]
 
 # Register port, west edge
 set_input_delay {*}$port_outside -max 2000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
@@ -125,8 +125,8 @@ set_false_path -hold \
     -from [get_cells {u_reg_cdc.held_rdata*}] \
     -to [get_cells {u_reg_cdc.rdata_q*}]
 
-# Scan lockup latch of chain 15, clk_reg to clk
-# The latch passes the last clk_reg flop's scan data to the first clk flop of
+# Scan lockup latch of chain 15, clk to clk_reg
+# The latch passes the last clk flop's scan data to the first clk_reg flop of
 # chain 15. That path carries data only in shift mode, where both clocks are
 # one tester clock and the shift constraints time it. In function mode the
 # scan input it feeds is deselected and the clocks are asynchronous, so it is
@@ -134,7 +134,7 @@ set_false_path -hold \
 # only after scan stitching.
 set scan_lockups [get_cells -quiet {scan_lockup_*}]
 if {[llength $scan_lockups]} {
-    # Bound the lockup latch into clk
-    set_max_delay 952 -ignore_clock_latency -from $scan_lockups -to [get_clocks clk]
-    set_false_path -hold -from $scan_lockups -to [get_clocks clk]
+    # Bound the lockup latch into clk_reg
+    set_max_delay 952 -ignore_clock_latency -from $scan_lockups -to [get_clocks clk_reg]
+    set_false_path -hold -from $scan_lockups -to [get_clocks clk_reg]
 }

@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 # Tester clocks
 # Both clocks come from the tester at 100 MHz, in phase, and are timed
-# together, so chain 15 can pass from the clk_reg flops to the clk flops.
+# together, so chain 15 can pass from the clk flops to the clk_reg flops.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 29 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -33,8 +33,12 @@ set port_outside [at_mean_arrival clk_reg]
 # Scan chains
 set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+
+# Chain 15 ends on the clk_reg flops, so its output counts on that clock
+set_output_delay {*}$port_outside -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[15]}]
 
 # Candidate, result and commit ports
 set_input_delay {*}$core_outside -max 4000 [get_ports {cand_valid cand_data[*] res_ready cmt_valid cmt_data[*]}]
@@ -66,7 +70,7 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # clock's registers into a D pin of the other clock's registers captures
 # nothing. The clocks' trees differ by about 500 ps, which such a path would
 # have to make up in hold buffers. These paths keep the bound of function
-# mode and get no hold check. Chain 15 passes from clk_reg to clk through its
+# mode and get no hold check. Chain 15 passes from clk to clk_reg through its
 # lockup latch into an SI pin, which stays timed.
 set clk_data_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered]] {

@@ -412,6 +412,7 @@ proc next_scan_sink {net} {
 set on_chain {}
 set broken {}
 set traced {}
+set chain_blocks {}
 set lockups 0
 for {set chain 0} {$chain < $target(chains)} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -422,6 +423,8 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
     set net [$bterm getNet]
     set order {}
     set segment_tails {}
+    set block_order {}
+    set lead ""
     set end ""
     for {set steps 0} {$steps < 1000000} {incr steps} {
         set sinks [next_scan_sink $net]
@@ -440,6 +443,10 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
             break
         }
         if {$kind eq "block"} {
+            if {$lead eq ""} {
+                set lead [llength $order]
+            }
+            lappend block_order [$object getName]
             lappend segment_tails [lindex $order end]
             set output [$object findITerm [string map {scan_in scan_out} $pin]]
             set net [$output getNet]
@@ -474,6 +481,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
         }
     }
     lappend traced $order
+    lappend chain_blocks [list $chain $lead $block_order]
 }
 set flops 0
 foreach inst $cells {
@@ -494,6 +502,24 @@ report_item [expr {$unique == $flops && [llength $on_chain] == $flops && $plain 
     "$unique of $flops scan flops on a chain, $plain flops without scan"
 if {$level eq "afyon_cabac"} {
     report_item [expr {$lockups == 1}] "lockup latch" "$lockups lockup latches"
+
+    # Check that each chain enters the first lane straight from its scan_in
+    # port and passes the lanes in order, so that the top's own flops follow
+    # the last lane and every lane scan pin keeps its driver from the RTL
+    set lane_names {}
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        lappend lane_names "u_lane$lane"
+    }
+    set misplaced {}
+    foreach entry $chain_blocks {
+        lassign $entry chain lead block_order
+        if {$lead ne "0" || $block_order ne $lane_names} {
+            lappend misplaced "chain $chain: $lead elements before [lindex $block_order 0], lanes [join $block_order { }]"
+        }
+    }
+    report_item [expr {[llength $chain_blocks] == $target(chains) && [llength $misplaced] == 0}] \
+        "top segment at chain tail" \
+        [expr {[llength $misplaced] ? [lindex $misplaced 0] : "[llength $chain_blocks] chains pass u_lane0 to u_lane[expr {$lane_count - 1}] first"}]
 }
 
 # Check the scan enable of every flop, through its buffer tree

@@ -139,27 +139,42 @@ if {[file exists $scan_order_file]} {
     }
 }
 
-# Order anew in stripes from west to east. Where a second clock leads the
-# last chain, that chain takes the westmost stripe behind its lockup latch.
+# Order anew in stripes from west to east. Where a second clock follows
+# the first in scan_clock_order, its flops close the last chain behind a
+# lockup latch, and that chain's share of the first clock is the westmost
+# stripe.
 if {[llength $chains] == 0} {
     set total [llength $flop_names]
     set share [expr {int(ceil(double($total) / $scan_chain_count))}]
-    set head_clock [lindex $scan_clock_order 0]
-    set body_clock [lindex $scan_clock_order end]
+    set body_clock [lindex $scan_clock_order 0]
+    set closing_clock [lindex $scan_clock_order end]
     set body [lmap entry [lsort -real -index 1 [lmap name $members($body_clock) {
         list $name {*}$location($name)}]] {lindex $entry 0}]
     set stripes $scan_chain_count
     set final {}
-    if {$head_clock ne $body_clock} {
-        set head $members($head_clock)
-        set final [concat [safe_tail [u_order $head]] [list lockup]]
-        set last_share [expr {max(0, $share - [llength $head])}]
+    if {$closing_clock ne $body_clock} {
+        set closing $members($closing_clock)
+        set last_share [expr {max(0, $share - [llength $closing])}]
         if {$last_share > 0} {
-            set final [concat $final [safe_tail [u_order [lrange $body 0 [expr {$last_share - 1}]]]]]
+            set final [safe_tail [u_order [lrange $body 0 [expr {$last_share - 1}]]]]
         }
+        set final [concat $final [list lockup] [safe_tail [u_order $closing]]]
         set body [lrange $body $last_share end]
         incr stripes -1
     }
+
+    # Keep the eastmost flops, one for each stripe, to end the stripes. A
+    # chain leaves at its scan_out port on the east edge, and from the west
+    # stripes that wire misses the function-mode port budget.
+    set tails {}
+    for {set index [expr {[llength $body] - 1}]} {$index >= 0 && [llength $tails] < $stripes} {incr index -1} {
+        set name [lindex $body $index]
+        if {![string match $scan_no_tail_pattern $name]} {
+            set tails [linsert $tails 0 $name]
+            set body [lreplace $body $index $index]
+        }
+    }
+
     set chains {}
     set remaining [llength $body]
     for {set chain 0} {$chain < $stripes} {incr chain} {
@@ -168,7 +183,12 @@ if {[llength $chains] == 0} {
         set body [lrange $body $size end]
         incr remaining -$size
         if {[llength $part]} {
-            set part [safe_tail [u_order $part]]
+            set part [u_order $part]
+        }
+        if {$chain < [llength $tails]} {
+            lappend part [lindex $tails $chain]
+        } elseif {[llength $part]} {
+            set part [safe_tail $part]
         }
         lappend chains $part
     }
@@ -215,6 +235,9 @@ proc remove_dead_drivers {net} {
             return
         }
         set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return
+        }
         set next NULL
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -227,26 +250,70 @@ proc remove_dead_drivers {net} {
     }
 }
 
-# Stitch each chain between its scan_in port and the sinks that port fed
+# Find the hardened block that drives a net, through buffers and inverters
+proc block_driver {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return $inst
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return NULL
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return NULL
+}
+
+# Count the hardened blocks, which stitching must keep
+proc block_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+set blocks_before [block_count]
+
+# Stitch each chain in front of its scan_out port. Where a hardened block
+# drives the port (the last lane at the top), the chain goes on from that
+# block's pin, so every block pin keeps the driver that the RTL gives it.
+# Where the port is tied off (inside a lane), the chain starts at the
+# scan_in port.
 set linked 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set elements [lindex $chains $chain]
     if {[llength $elements] == 0} {
         continue
     }
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set head_net [$scan_in getNet]
-    set sinks {}
-    foreach iterm [$head_net getITerms] {
-        lappend sinks $iterm
-        $iterm disconnect
-    }
-    set out_port NULL
-    if {[llength $sinks] == 0} {
-        set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tail_net [$out_port getNet]
+    set source [block_driver $tail_net]
+    set from_block [expr {$source ne "NULL"}]
+    $out_port disconnect
+    if {$from_block} {
+        set net $tail_net
+    } else {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     }
 
-    set net $head_net
     set previous NULL
     foreach name $elements {
         if {$name eq "lockup"} {
@@ -269,16 +336,26 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         incr linked
     }
 
-    foreach iterm $sinks {
-        $iterm connect $net
+    $out_port connect $net
+    if {!$from_block} {
+        remove_dead_drivers $tail_net
     }
-    if {$out_port ne "NULL"} {
-        set old_net [$out_port getNet]
-        $out_port disconnect
-        $out_port connect $net
-        remove_dead_drivers $old_net
+
+    # At the top the port's old net, which carries the port's name, is now
+    # the head of the segment. Give the name to the port's new net, or the
+    # netlist writer puts an assign on the port.
+    set port_name [$out_port getName]
+    if {$from_block && [$net getName] ne $port_name} {
+        set clash [$block findNet $port_name]
+        if {$clash ne "NULL"} {
+            $clash rename "scan_head_$chain"
+        }
+        $net rename $port_name
     }
-    puts "chain $chain: [llength $elements] elements"
+    puts "chain $chain: [llength $elements] elements, from [expr {$from_block ? "[$source getName]" : {scan_in}}] to scan_out"
+}
+if {[block_count] != $blocks_before} {
+    error "stitching removed hardened blocks: [block_count] of $blocks_before left"
 }
 
 # Check that no scan input is left on the enable

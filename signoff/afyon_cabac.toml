@@ -67,7 +67,7 @@ lib = { slow = "build/cabac_lane/abstract/cabac_lane_SS.lib", typical = "build/c
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]
-reason = "lockup latch of chain 15, added at stitching between the clk_reg head of the chain and its clk part, so that the hand-over holds across the two clock trees in shift"
+reason = "lockup latch of chain 15, added at stitching between the clk flops of the chain and its clk_reg tail, so that the hand-over holds across the two clock trees in shift"
 
 [[allow]]
 what = "unread_input"
@@ -79,7 +79,7 @@ reason = "the register map takes word addresses and has no writable field in bit
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the top's flops into the head of each chain after global placement, so each lane's scan_in pins take the end of the top's segment instead of the RTL's straight pass from scan_in"
+reason = "the flow swaps every flop for a scan flop and stitches the top's own flops into the tail of each chain after global placement, between the last lane's scan_out pin and the scan_out port, so only the scan_out ports are rewired and every lane pin keeps the driver of the RTL"
 
 # Resets
 [[crossing]]

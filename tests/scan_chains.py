@@ -343,8 +343,8 @@ def main():
                 raise ChainError(f"chain {chain} starts at {start}")
             own = [element for element in found if element[0] != "lane"]
             lanes = [element for element in found if element[0] == "lane"]
-            if found[:len(own)] != own:
-                raise ChainError(f"chain {chain}: top flops follow a lane segment")
+            if found[len(found) - len(own):] != own:
+                raise ChainError(f"chain {chain}: a lane segment follows top flops")
             compare(top.name, chain, top_chains[chain], own)
             order = [element[1] for element in lanes]
             if order != lane_names:

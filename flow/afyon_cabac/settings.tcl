@@ -122,7 +122,7 @@ set clock_layers M4-M7
 
 # Scan
 set scan_chain_count 16
-set scan_clock_order {clk_reg clk}
+set scan_clock_order {clk clk_reg}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_no_tail_pattern {*stage1*}
 set scan_order_file flow/scan/afyon_cabac.chains
