@@ -68,7 +68,7 @@ Findings
      - serious
      - The chain order is a committed file that later layouts reuse. Proofs
        hold ``scan_en`` at 0 and leave the scan outputs out.
-     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``); the refit (run 16) keeps the base's chains, passes the same scan shift, and ``make refit-eq`` proves its netlist against the RTL and the base's (``runs/refit.rst``).
+     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``); the refit (run 16) keeps the base's chains, passes the same scan shift, and ``make refit-eq`` proves its netlist against the RTL and the base's (``runs/refit.rst``). From run 17 the top's segment closes each chain, so sign-off's own ``equiv`` and ``rtl`` pass on the base (``runs/scan_tail.rst``).
    * - R7
      - IR drop judged at TT. A grid at 81% of its limit at TT is 1.23 times
        over it at SS.

@@ -390,16 +390,21 @@ Scan
 ~~~~
 
 There are 16 chains. Chain c enters at ``scan_in[c]`` on the west edge,
-passes the top's share of flip-flops, then segment c of every lane from lane
-0 to lane 7, and leaves at ``scan_out[c]`` on the east edge. Every plain
-flip-flop is swapped for its scan twin (SDFH) after the floorplan, and the
-chains are stitched by location after global placement. Their order is kept
-in ``flow/scan/LEVEL.chains``, which later layouts (the refit included) reuse
-while it names exactly the netlist's flip-flops. No chain ends on a
-synchronizer's first stage. The ``clk_reg`` flip-flops form the head of chain
-15, joined to its ``clk`` part by a lockup latch. Equivalence proofs hold
-``scan_en`` at 0 and leave the scan outputs, and the lanes' scan inputs at
-the top, out of the comparison.
+passes segment c of every lane from lane 0 to lane 7, then the top's share of
+flip-flops, and leaves at ``scan_out[c]`` on the east edge. Every lane scan
+pin therefore keeps the driver that the RTL gives it, and stitching rewires
+only the top's ``scan_out`` ports. Every plain flip-flop is swapped for its
+scan twin (SDFH) after the floorplan, and the chains are stitched by location
+after global placement. The top's flip-flops are cut into stripes from west
+to east, and each stripe ends on one of the eastmost flip-flops, because the
+wire from a west stripe to the east edge misses the function-mode budget of
+the ``scan_out`` ports. The order is kept in ``flow/scan/LEVEL.chains``,
+which later layouts (the refit included) reuse while it names exactly the
+netlist's flip-flops. No chain ends on a synchronizer's first stage. Chain 15
+ends with its ``clk`` flip-flops, a lockup latch and the ``clk_reg``
+flip-flops, in that order, so ``scan_in[15]`` is timed on ``clk`` and
+``scan_out[15]`` on ``clk_reg``. Equivalence proofs hold ``scan_en`` at 0 and
+leave the scan outputs out of the comparison.
 
 Refit
 -----

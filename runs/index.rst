@@ -269,6 +269,17 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,468 (73%), 1,173.2 × 159.3 um
      - `refit <refit.rst>`_
+   * - 17
+     - a13cd5e
+     - ``afyon_cabac``, base and refit
+     - top from synthesis to final and refit ECO, with the top's scan segment at the chain tail; sign-off equiv, rtl, crossings, slack pass (``--only``)
+     - +25.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 135,531 (73%)
+     - `scan tail <scan_tail.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final

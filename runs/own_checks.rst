@@ -163,7 +163,8 @@ Chains      Length (flops)                       Inversion
 =========== ==================================== ==========
 
 Chain 15 passes the lockup latch between its ``clk_reg`` head and its
-``clk`` part. Each chain compared 257 to 266 bits after filling, with no
+``clk`` part (run 12; from run 17 the order is ``clk`` part, latch, ``clk_reg``
+tail, see ``runs/scan_tail.rst``). Each chain compared 257 to 266 bits after filling, with no
 mismatch and no unknown bit. The run takes about 7 s. Each of these inputs
 fails it:
 
