@@ -378,9 +378,10 @@ Power grid
 ~~~~~~~~~~
 
 The lane has M1 and M2 followpins, M5 straps and its supply pins on M5, and
-reaches its SRAMs' M4 pins from M5. The plan's M4 straps were left out,
-because the grid builder cannot place the rail vias from M2 to M5 under
-parallel M4 straps. The top adds M6 and M7 straps over the lanes and
+reaches its SRAMs' M4 pins from M5. The plan's M4 straps were not added,
+because the lane's static drop passes at 0.47% of its 2.0% share without them
+(sign-off's ``ir`` check, run 12). No message or result that would bar M4
+straps was recorded. The top adds M6 and M7 straps over the lanes and
 channels, joins the lanes' M5 pins from M6, and has its own supply pins on
 M7. The static drop limit of 3% at SS (18.9 mV of 0.63 V) is shared as 2.0%
 (12.6 mV) in a lane and 1.0% (6.3 mV) at the top, because the drops add. Each
