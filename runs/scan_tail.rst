@@ -76,5 +76,11 @@ are stitched, ``u_lane7``'s ``scan_out[15]`` (on ``clk``) drives the
 missed by 526 ps on it. Before run 17 it reported the same kind of path on
 ``clk`` (``scan_in[15]`` into ``u_lane0``, 571 ps).
 
-Not run on run 17: whole sign-off runs of the lane, the base and the refit,
-and DRC with other seeds.
+The refit of run 17 passes sign-off's ``frozen``, ``equiv``, ``rtl``,
+``slack``, ``placement``, ``bench`` and ``goals`` checks (``--only``); its die
+is 186,891 um2 against its own goal of 187,177 um2. The lane's whole run on
+run 17 gives SIGNOFF PASS (``runs/lane_signoff.rst``).
+
+Not run on run 17: whole sign-off runs of the base and the refit. A DRC run
+of the base with ``--seed 2`` was started and stopped unfinished after 31
+minutes, so no other sample of windows has been read yet.
