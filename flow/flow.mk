@@ -35,11 +35,12 @@ TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
 REFIT_ECO_STAMP := $(call stamp,afyon_cabac_refit.eco,$(TOP_SETTINGS) flow/refit_start.tcl $(PNR_HOOKS),$(PNR_ID))
 REFIT_FINAL_STAMP := $(call stamp,afyon_cabac_refit.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
-REFIT_VIEWS_STAMP := $(call stamp,afyon_cabac_refit.views,$(TOP_SETTINGS) flow/views.tcl \
+HANDOFF_SCRIPTS := flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl flow/handoff_figures.tcl
+REFIT_VIEWS_STAMP := $(call stamp,afyon_cabac_refit.views,$(TOP_SETTINGS) flow/views.tcl $(HANDOFF_SCRIPTS) \
 	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
-LANE_VIEWS_STAMP := $(call stamp,cabac_lane.views,$(LANE_SETTINGS) flow/views.tcl \
+LANE_VIEWS_STAMP := $(call stamp,cabac_lane.views,$(LANE_SETTINGS) flow/views.tcl $(HANDOFF_SCRIPTS) \
 	constraints/cabac_lane.func.sdc constraints/cabac_lane.shift.sdc,$(PNR_ID))
-TOP_VIEWS_STAMP := $(call stamp,afyon_cabac.views,$(TOP_SETTINGS) flow/views.tcl \
+TOP_VIEWS_STAMP := $(call stamp,afyon_cabac.views,$(TOP_SETTINGS) flow/views.tcl $(HANDOFF_SCRIPTS) \
 	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
 
 # Sign-off folders whose parasitics the ECO may read
@@ -182,8 +183,24 @@ define write_views
 	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_FF.log,CORNER=FF VIEWS_DIR=$(VIEWS)/$(1))
 	$(call run_step,$(1),flow/views.tcl,build/$(1)/logs/views_TT.log,CORNER=TT VIEWS_DIR=$(VIEWS)/$(1))
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/final/$(1).def build/$(1)/final/$(1).odb $(VIEWS)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS)/$(1)/
 	rm -f $(VIEWS)/$(1)/*.views.sdc
+	$(call write_handoff_sdcs,$(1),build/$(1),,$(VIEWS)/$(1))
+endef
+
+# Hand-off constraints of one level for every mode and corner
+# Each is written with the port budgets as numbers in one session, and read
+# back and compared in another that has none of the project's procedures.
+define write_handoff_sdcs
+	@for mode in func shift; do for corner in SS FF TT; do \
+	    for step in handoff_sdc check_handoff_sdc; do \
+	        log=$(2)/logs/$${step}_$${mode}_$${corner}.log; \
+	        if ! LEVEL=$(1) BUILD_DIR=$(2) $(3) MODE=$$mode CORNER=$$corner VIEWS_DIR=$(4) \
+	                $(PNR) flow/$$step.tcl > $$log 2>&1; then \
+	            tail -n 20 $$log; echo "$(1): $$step $$mode $$corner failed, see $$log"; exit 1; \
+	        fi; \
+	    done; \
+	    grep -h '^slacks:\|^PASS' $$log; \
+	done; done
 endef
 
 $(VIEWS)/cabac_lane/cabac_lane.lef: $(LANE_VIEWS_STAMP) $(LANE)/final/cabac_lane.gds
@@ -199,8 +216,8 @@ $(VIEWS)/afyon_cabac_refit/afyon_cabac.lef: $(REFIT_VIEWS_STAMP) $(REFIT)/final/
 	$(call run_step,afyon_cabac,flow/views.tcl,$(REFIT)/logs/views_TT.log,$(REFIT_ENV) CORNER=TT VIEWS_DIR=$(VIEWS)/afyon_cabac_refit)
 	cp $(REFIT)/final/afyon_cabac.gds $(REFIT)/final/afyon_cabac.v $(REFIT)/final/afyon_cabac.def \
 	    $(REFIT)/final/afyon_cabac.odb $(VIEWS)/afyon_cabac_refit/
-	cp constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc $(VIEWS)/afyon_cabac_refit/
 	rm -f $(VIEWS)/afyon_cabac_refit/*.views.sdc
+	$(call write_handoff_sdcs,afyon_cabac,$(REFIT),REVISION=refit,$(VIEWS)/afyon_cabac_refit)
 	python3 flow/compare_pins.py --base $(TOP)/final/afyon_cabac.def --refit $(REFIT)/final/afyon_cabac.def \
 	    --report $(VIEWS)/afyon_cabac_refit/pin_comparison.rpt
 
