@@ -35,10 +35,15 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Write the parasitics and read them back
+# The extraction does not reach the timer by itself, and a timing model
+# written without them would have no wire delay.
+write_spef $out_dir/${level}_$corner.spef
+read_spef $out_dir/${level}_$corner.spef
 report_clock_latency
 
-# Write the parasitics and the timing model of this corner
-write_spef $out_dir/${level}_$corner.spef
+# Write the timing model of this corner
 write_timing_model -library_name ${level}_$corner -cell_name $level \
     $out_dir/${level}_$corner.lib
 puts "views $corner: $out_dir/${level}_$corner.{spef,lib}"
