@@ -52,4 +52,31 @@ puts "views $corner: $out_dir/${level}_$corner.{spef,lib}"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
     puts "abstract: $out_dir/$level.lef"
+
+    # Give the abstract the die's own outline
+    # The refit's die starts at y = 8.64 um in the base's frame, and the
+    # abstract writer takes the size from (0, 0) to the die's far corner. The
+    # origin line moves the placement point to the die's lower-left corner,
+    # and the shapes keep the frame of the GDS and DEF.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set die_x [expr {[$die xMin] / double($dbu)}]
+    set die_y [expr {[$die yMin] / double($dbu)}]
+    set die_width [expr {[$die dx] / double($dbu)}]
+    set die_height [expr {[$die dy] / double($dbu)}]
+    if {$die_x != 0.0 || $die_y != 0.0} {
+        set handle [open $out_dir/$level.lef]
+        set text [read $handle]
+        close $handle
+        set size_line [format "  SIZE %.3f BY %.3f ;" $die_width $die_height]
+        set origin_line [format "  ORIGIN %.3f %.3f ;" [expr {0.0 - $die_x}] [expr {0.0 - $die_y}]]
+        if {![regsub -line {^  SIZE .*;$} $text "$origin_line\n$size_line" text]} {
+            error "$out_dir/$level.lef has no SIZE line"
+        }
+        set handle [open $out_dir/$level.lef w]
+        puts -nonewline $handle $text
+        close $handle
+        puts "abstract: die from ($die_x, $die_y) um, $size_line"
+    }
 }
