@@ -1,0 +1,290 @@
+Afyon-CABAC integration notes
+=============================
+
+Afyon-CABAC is delivered as one hardened block, ``afyon_cabac``, in two
+revisions: the base, and the refit, which gives the RD cost block a strip
+along the south edge. Both contain the same netlist, the same eight lane
+partitions (``cabac_lane``, placed as ``u_lane0`` to ``u_lane7``) and the same
+clock trees and power grid. This guide is for the team that places the block
+in the encoder. It covers the views, the outline and pins, the clocks, the
+power, the ports, the resets and scan, and what the block does not do.
+
+What is seen at the ports and in the registers is specified in the
+*Afyon-CABAC interface*. The plan, with its floorplan and clocking, is the
+*Afyon-CABAC specification*.
+
+Views
+-----
+
+``make views`` writes the views of each level and revision into
+``build/views/cabac_lane``, ``build/views/afyon_cabac`` (base) and
+``build/views/afyon_cabac_refit`` (refit). It needs the routed layouts of
+``make final``. Inside the encoder you need only the top's views; the lane's
+views are there for timing or checking a lane on its own.
+
+================================ ==============================================
+File                             Use
+================================ ==============================================
+``LEVEL.lef``                    abstract for placement and routing: outline,
+                                 pins and obstructions on every layer used
+``LEVEL.gds``                    layout, the standard cells' and, at the top,
+                                 the lanes' layout merged in
+``LEVEL.def``, ``LEVEL.odb``     routed layout, as DEF and as the router's
+                                 database
+``LEVEL.v``                      final netlist with the scan chains, the clock
+                                 trees and the repair buffers
+``LEVEL_CORNER.lib``             timing model for SS, FF and TT, each written
+                                 in a session with that corner alone
+``LEVEL_CORNER.spef``            extracted parasitics of the same layout (the
+                                 extraction rules have one model, so the three
+                                 files hold the same wires)
+``LEVEL.MODE.CORNER.sdc``        hand-off constraints of ``func`` and
+                                 ``shift`` at SS, FF and TT, which need no
+                                 procedure of the project (see below)
+``pin_comparison.rpt``           refit only: every signal pin of both revisions
+                                 with its coordinates
+================================ ==============================================
+
+The timing models are written from the constraints without the driving cells,
+so an arc does not contain the driver of the clock port. The SRAMs have a
+typical view only, which the constraints derate by 10% in both directions at
+every corner, so every figure below that includes the SRAMs' timing is an
+estimate.
+
+Placing the block
+-----------------
+
+============================ ========================== ==========================
+Item                         Base                       Refit
+============================ ========================== ==========================
+Die, in the block's frame    (0, 0) to (1,173.204,      (0, 8.640) to (1,173.204,
+                             167.940) um                167.940) um
+Size                         1,173.204 x 167.940 um     1,173.204 x 159.300 um
+LEF                          ``SIZE 1173.204 BY         ``ORIGIN 0 -8.64``,
+                             167.94``                   ``SIZE 1173.204 BY 159.3``
+Metal used                   M1 to M7                   M1 to M7
+Supply pins                  VDD and VSS on M7          the same
+============================ ========================== ==========================
+
+The refit is the base without its southmost 8.64 um. It keeps the base's
+coordinate frame: its die starts at y = 8.64 um, and every shape, cell and
+north, west and east pin has the same coordinates as in the base. Its LEF
+therefore carries ``ORIGIN 0 -8.64``, which puts the placement point at the
+die's lower-left corner. To swap the base for the refit without moving any
+north, west or east pin:
+
+* in DEF, place the refit 8.64 um higher than the base (for the base at
+  (X, Y), the refit goes at (X, Y + 8.64)) in the same orientation, so that its
+  south edge rises by 8.64 um and the strip below it is free;
+* in GDS, place the refit's cell at the base's origin (X, Y), because its
+  layout is drawn in the base's frame.
+
+South pins keep their x coordinates and order, and move up by 8.64 um with
+the edge. ``pin_comparison.rpt`` lists every pin of both revisions.
+
+Pins stand on the die edge, vertical pins (north and south) on M5 and
+horizontal pins (west and east) on M4, each 0.084 um deep:
+
+====== ======================================================================
+Edge   Pins
+====== ======================================================================
+North  ``cand_valid``, ``cand_data``, ``cand_ready``, over the middle fifth
+South  ``res_valid``, ``res_data``, ``res_ready``, ``cmt_valid``,
+       ``cmt_data``, over the middle tenth
+West   ``scan_en`` and ``scan_in``, then ``rst_reg_n``, ``clk_reg`` and
+       the register port, ``clk`` at mid-height, ``rst_n`` above it; all at
+       least 12 um above the base's south edge
+East   ``scan_out``, low on the edge, at least 12 um above the base's south
+       edge
+====== ======================================================================
+
+The block routes signals on M2 to M7 and has power straps on M5, M6 and M7
+over the whole die, including the lanes. The LEF obstructs M1 to M7 over the
+whole outline, so your router reaches the pins at the edge and crosses the
+block on M8 and M9 only. The lanes inside use M1 to M5, and the top's wires
+and straps pass over them on M6 and M7. Keep your own cells and wires on M1
+to M7 outside the outline.
+
+Clocks
+------
+
+``clk`` (952 ps) and ``clk_reg`` (5 ns) enter at their west pins. ``clk`` runs
+on an M6 and M7 trunk to the centre of the die, where a balanced tree serves
+the eight lane clock pins and the top's registers; each lane has its own tree
+behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
+below are the clock arrival at the registers, measured from the pin, by flat
+timing across the hierarchy with every lane's netlist and parasitics (run 17,
+``make flat-timing``).
+
+=========== ======== ====================== ====================== =============
+Clock       Corner   Mean arrival           Spread (min to max)    Registers
+=========== ======== ====================== ====================== =============
+``clk``     SS       699.0 ps               673.7 to 727.8 ps      101,073
+``clk``     FF       458.2 ps               435.1 to 480.9 ps      101,073
+``clk_reg`` SS       177.7 ps               176.9 to 179.3 ps      65
+``clk_reg`` FF       122.8 ps               120.9 to 126.9 ps      65
+=========== ======== ====================== ====================== =============
+
+The block's own skew on ``clk``, lanes and top together, is 54.1 ps at SS
+and 45.8 ps at FF, within the 120 ps that the specification allows. The SRAMs'
+clock pins arrive within the same spread (677.4 to 715.6 ps at SS).
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin, so the insertion delay does not eat them. In return,
+your registers on the other side of each port must be clocked at that mean
+arrival: balance your tree so that the block's ``clk`` pin leads your
+registers by about 699 ps at SS and 458 ps at FF. Any difference between your
+registers and the block's mean comes out of the port budgets below. The
+block's port registers sit within 48 ps (5% of the period) of the mean.
+
+In shift mode both clocks come from the tester at 100 MHz, in phase, and are
+timed together. Chain 15 passes from ``clk`` flip-flops to ``clk_reg``
+flip-flops through a lockup latch, which holds the last ``clk`` bit for half a
+cycle, so the two trees need not be balanced against each other.
+
+Power
+-----
+
+The block has one supply, VDD (0.63 V at SS) and VSS. Its supply pins are the
+M7 straps: 0.544 um wide at a 10.8 um pitch, 109 pin shapes for each net
+along the whole height. The grid below them has M6 straps (0.288 um, 5.4 um
+pitch), M5 straps (0.12 um, 5.4 um pitch) and M1 and M2 followpins; each lane
+joins its M5 supply pins to the top's M6 straps. Connect the M7 straps from
+M8 over the whole block.
+
+The specification allows 3% static drop per rail at SS (18.9 mV), and shares
+it between the levels because their drops add: 2.0% (12.6 mV) inside a lane
+and 1.0% (6.3 mV) in the top's grid. Sign-off measures each share with ideal
+supplies at that level's pins. Your grid's drop up to the block's M7 pins
+comes on top of these, so your own budget must leave the block its full 3%.
+Each SRAM is taken at 2.0 mW, as the specification says.
+
+Ports
+-----
+
+The budgets that the block assumes of its neighbours are the time outside
+the block, counted from the mean clock arrival. Every ``-min`` delay is 0, the
+driving cell is ``BUFx2_ASAP7_75t_L`` and the load is 10 fF.
+
+=============================================== ======= =======================
+Ports                                           Clock   Budget outside, func
+=============================================== ======= =======================
+``cand_valid``, ``cand_data`` (in)              clk     430 ps
+``cand_ready`` (out)                            clk     430 ps
+``res_valid``, ``res_data`` (out)               clk     380 ps
+``res_ready`` (in)                              clk     380 ps
+``cmt_valid``, ``cmt_data`` (in)                clk     500 ps
+``reg_*`` (in and out)                          clk_reg 2.0 ns
+``scan_in``, ``scan_out[14:0]``                 clk     381 ps
+``scan_out[15]``                                clk_reg 381 ps
+=============================================== ======= =======================
+
+In shift mode every port gets 4.0 ns. ``res_ready`` drives the load enable of
+the result output stage directly, so your receiver must produce it early: the
+block leaves about 540 ps of the cycle for it inside. ``rst_n`` and
+``rst_reg_n`` are asynchronous and bounded to 952 ps into their synchronizers.
+
+The handshakes are specified in the *Afyon-CABAC interface*: the
+valid/ready rules of the candidate and result ports, the four-phase register
+port handshake, and the sender's rules for commits and releases (each beat
+gets exactly one commit or release, after its result has left the block; a
+beat's lane needs a commit or release before the sender waits for a third
+result from that lane; full rate needs each commit within 18 − 2h cycles of
+``res_valid``).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints (``constraints/LEVEL.MODE.sdc``) place each budget
+on the mean clock arrival with a procedure of the sign-off command, which you
+do not have. Use ``LEVEL.MODE.CORNER.sdc`` from the views instead. In them
+every budget is a number against the clock at the port, for one corner:
+
+* an input's maximum delay adds the late arrival of the register that stands
+  for the mean, its minimum delay the early arrival;
+* an output's maximum delay subtracts the early arrival, its minimum delay
+  the late arrival, and both keep the credit of the clock path from the pin
+  to the first branch of the tree, which every register shares.
+
+The header of each file names the register and its arrivals. Every other
+constraint is the project's, unchanged. ``make views`` reads each file back
+in a session without the procedure, and fails if a constraint there matches
+other objects than the project's, or if any port or the design gets more
+slack than with the project's constraints.
+
+The slacks are the same within 0.01 ps except at ports whose registers share
+more of the clock tree with the standing register than the trunk. There the
+project's constraints take common-path credit deeper in the tree than one
+number can carry, and the hand-off slack is lower (run 17 layout):
+
+=============== =============================== =================================
+Level           Figures lower                   Largest difference
+=============== =============================== =================================
+``cabac_lane``  2 to 14 of 2,122                4.8 ps at SS, 4.6 at FF, 5.9 at TT
+``afyon_cabac`` 294 or 295 of 1,252, both       42.0 ps at SS, 27.7 at FF,
+                revisions                       32.8 at TT
+=============== =============================== =================================
+
+At the top these are outputs (``res_*``, ``cand_ready``, ``reg_*`` and
+``scan_out``, the worst), and at FF and TT also the slack that the timer
+gives the ``clk`` pin itself. Every slack with the hand-off
+constraints is still positive (at least +21.5 ps setup at SS and +9.0 ps hold
+at FF at the top). The list of each is in ``handoff_check/`` of the views.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins and synchronized inside
+the block. Each clears only its own clock domain.
+
+============= ==================== =============================================
+Reset         Minimum low time     Ports ready again
+============= ==================== =============================================
+``rst_n``     8 ``clk`` cycles     from the third ``clk`` edge after it rises
+``rst_reg_n`` 4 ``clk_reg`` cycles from the third ``clk_reg`` edge after it
+                                   rises
+============= ==================== =============================================
+
+Assert both at power-up. The context sets in the SRAMs are not cleared by
+either reset, so the first beat for each set must have its init flag set. The
+*Afyon-CABAC interface* gives what each reset does to transfers in flight.
+
+Scan
+----
+
+The block has 16 chains, all full scan, with ``scan_en`` at 1 in shift mode
+and 0 in functional mode. Chain c enters at ``scan_in[c]`` on the west edge,
+passes segment c of every lane from ``u_lane0`` to ``u_lane7``, then the top's
+own flip-flops, and leaves at ``scan_out[c]`` on the east edge. The scan flops
+have only an inverted output, so some chains invert.
+
+=========== ============= ================ ======== =================
+Chains      Length        Top flip-flops   Lanes    Output
+=========== ============= ================ ======== =================
+0 to 8      6,324         84               8 x 780  as shifted in
+9 to 14     6,315         83               8 x 779  inverted
+15          6,316 and a   84               8 x 779  as shifted in
+            lockup latch
+=========== ============= ================ ======== =================
+
+Chain 15 ends with its ``clk`` flip-flops, the lockup latch
+``scan_lockup_15`` and the 65 ``clk_reg`` flip-flops, in that order. The
+order of every chain is in ``flow/scan/afyon_cabac.chains`` and
+``flow/scan/cabac_lane.chains``, and both revisions use it. Shift at up to
+100 MHz with both clocks in phase. ``make scan-shift`` shifts a pattern
+through every chain of both revisions' final netlists.
+
+Limitations
+-----------
+
+* A context set holds 32 contexts, of which the binarized syntax elements
+  use 16. The other 16 are reserved: they are initialized, forked, held and
+  written back like the others, but no bin codes them, so no count or test
+  can observe them.
+* A reference list can have at most eight active entries, and
+  MaxNumMergeCand is at most 6, because a candidate has 88 bits (the
+  *Afyon-CABAC interface*, "Beat layout").
+* The SRAMs have a typical view only, derated by 10% at every corner. Every
+  timing figure on a path through an SRAM, and the power and IR figures that
+  count the SRAMs at 2.0 mW each, are estimates.
+* The SRAMs hold unknown data after power-up, and no reset clears them.
