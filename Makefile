@@ -91,7 +91,7 @@ $(REFIT_BUILD)/eq_base/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST) $(TOP_EQ_NE
 	touch $@
 
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-revisions clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -126,10 +126,12 @@ scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/f
 	    --build $(BUILD)/scan_shift_refit --top $(REFIT_BUILD)/final/$(TOP_LEVEL).v
 
 # Full sign-off: rebuild both levels to GDS and the hand-off views, run the
-# sign-off command on the lane and then the top, then the project's own
-# scripts. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-lane signoff-top signoff-refit check-final flat-timing scan-shift fourstate fourstate-final eq check-route
+# sign-off command on the lane and then on both revisions of the top side by
+# side, then the project's own scripts. Every step runs, and the target fails
+# if any of them failed.
+SIGNOFF_JOBS ?= 7
+LANE_SIGNOFF_JOBS ?= 14
+SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate fourstate-final eq check-route
 
 signoff:
 	$(MAKE) final views
@@ -142,13 +144,17 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-lane:
-	signoff run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(LANE_LEVEL).toml -j $(LANE_SIGNOFF_JOBS)
 
 signoff-top:
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
 
 signoff-refit:
 	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
+
+# The base and the refit in parallel, each on SIGNOFF_JOBS cores
+signoff-revisions:
+	$(MAKE) -k -j 2 -O signoff-top signoff-refit
 
 # Empty the build folder, which is a link, but keep the link itself
 clean:
