@@ -106,3 +106,8 @@ IR drop, VDD and VSS            0.83% and 0.72%      0.83% and 0.72%
 The run wrote the refit's rows of ``runs/signoff.csv``. As in the base, DRC
 reads a sample of windows, and the mutant check's survivors are the kinds
 that the mutant record discusses.
+
+Run 17 rebuilt the refit after the top's scan segment moved to the tail of
+each chain. Its whole run gives SIGNOFF PASS, with the ``[frozen]`` check
+and the refit's own outline goal (186,890 um2, at most 187,177), and is
+recorded with the base's in ``runs/top_signoff.rst``.

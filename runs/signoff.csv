@@ -3,36 +3,36 @@ afyon_cabac,bench_batch_cycles,12
 afyon_cabac,bench_busy_end_ns,1599.4
 afyon_cabac,bench_busy_start_ns,634
 afyon_cabac,bench_latency_cycles,20
-afyon_cabac,cell_area_um2,1821.6
+afyon_cabac,cell_area_um2,1905.99
 afyon_cabac,core_area_um2,185453
 afyon_cabac,die_area_um2,197028
 afyon_cabac,excepted_endpoints,1018
 afyon_cabac,exceptions,26
-afyon_cabac,hold_slack_ns,0.008235
+afyon_cabac,hold_slack_ns,0.008731
 afyon_cabac,max_delays_ns,0.952
 afyon_cabac,period_ns,0.952
-afyon_cabac,power_mw,155.87
-afyon_cabac,setup_slack_ns,0.041566
-afyon_cabac,synth_cells,6646
+afyon_cabac,power_mw,156.238
+afyon_cabac,setup_slack_ns,0.024448
+afyon_cabac,synth_cells,6546
 afyon_cabac,timed_endpoints,13676
-afyon_cabac,wire_length_um,517329
+afyon_cabac,wire_length_um,517202
 afyon_cabac-refit,bench_batch_cycles,12
 afyon_cabac-refit,bench_busy_end_ns,1599.4
 afyon_cabac-refit,bench_busy_start_ns,634
 afyon_cabac-refit,bench_latency_cycles,20
-afyon_cabac-refit,cell_area_um2,1821.6
+afyon_cabac-refit,cell_area_um2,1905.99
 afyon_cabac-refit,core_area_um2,185453
 afyon_cabac-refit,die_area_um2,186891
 afyon_cabac-refit,excepted_endpoints,1018
 afyon_cabac-refit,exceptions,26
-afyon_cabac-refit,hold_slack_ns,0.008235
+afyon_cabac-refit,hold_slack_ns,0.008731
 afyon_cabac-refit,max_delays_ns,0.952
 afyon_cabac-refit,period_ns,0.952
-afyon_cabac-refit,power_mw,155.869
-afyon_cabac-refit,setup_slack_ns,0.041566
-afyon_cabac-refit,synth_cells,6646
+afyon_cabac-refit,power_mw,156.238
+afyon_cabac-refit,setup_slack_ns,0.024448
+afyon_cabac-refit,synth_cells,6546
 afyon_cabac-refit,timed_endpoints,13676
-afyon_cabac-refit,wire_length_um,516266
+afyon_cabac-refit,wire_length_um,516139
 cabac_lane,bench_batch_cycles,12
 cabac_lane,bench_busy_end_ns,1599.4
 cabac_lane,bench_busy_start_ns,634

@@ -73,3 +73,63 @@ mutant survivors (a lane passing its own commit outwards, a batch limit that
 ``COPIES`` = 4 never reaches, and ``move_late`` held at 0, which delays the
 next fork by a cycle inside the 12-cycle rate) are discussed in the mutant
 record.
+
+Whole runs of both revisions on run 17
+--------------------------------------
+
+Run 17 stitches the top's segment at the tail of each chain, so every lane
+pin keeps its RTL driver and the two ``tool:`` items of the runs above no
+longer arise (``runs/scan_tail.rst``). Its base and refit went through whole
+runs side by side, each on 7 cores, from the build of commit a4e1373
+(``signoff run signoff/afyon_cabac.toml -j 7 --record`` and the same with
+``-D revision=refit``; 44 and 43 minutes). The limits carry the outline goal
+of the locked limits, and the refit's configuration its own goal of 95% of
+the base's die. Both give SIGNOFF PASS (base first, then the refit, whose
+``frozen`` items find 0 changes of logic and pin order)::
+
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  rtl          6 of 6 items passed, 290 s
+    PASS  mutants      2 of 2 items passed, 2096 s
+    PASS  drc          3 of 3 items passed, 2682 s
+        note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS afyon_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    PASS  frozen       2 of 2 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 163 s
+    PASS  rtl          6 of 6 items passed, 315 s
+    PASS  mutants      2 of 2 items passed, 2052 s
+    PASS  drc          3 of 3 items passed, 2623 s
+        note: the deck ran on 378 of the die's 1888 windows; --seed draws others
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS afyon_cabac-refit: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Lines from the two ``report.json`` files (the refit's equal the base's where
+one figure is given):
+
+================================= ==========================================================================
+Item                              Figure
+================================= ==========================================================================
+``slack setup/func/SS``           +24.4 ps, ``cand_valid`` to ``u_dispatch.spare_data[269]``
+``slack hold/func/FF``            +8.7 ps, ``u_dispatch.head_data[97]`` QN to ``head_data[80]`` SI (a scan link)
+``slack setup/shift/SS``          +185.3 ps
+``slack output_hold/func/FF``     +57.8 ps base, +56.2 ps refit, at ``res_data[83]``
+``clocks port_skew/func/SS/clk``  7.3 ps (at most 47.6 ps) over 993 port registers
+``ir drop/VDD`` and ``drop/VSS``  0.78% and 0.73% (at most 1.0%)
+``power total``                   156.2 mW, workload run, SS
+``coverage lines``, ``branches``  99.05% and 98.59% (at least 90%)
+``goals die_area_um2``            197,030 um2 (at most 197,100); refit 186,890 um2 (at most 187,177)
+``goals bench_latency_cycles``    20 (at most 21)
+``goals bench_batch_cycles``      12 (at most 12)
+``lvs opens``, ``shorts``         0 of 22,543 nets open, 0 shorts
+================================= ==========================================================================
+
+The mutant check kept the three control survivors that the mutant record
+discusses (``cmt_pass`` in a lane's spine, the ``batch_take_q`` bound, and
+``move_late``). The runs rewrote the base's and the refit's rows of
+``runs/signoff.csv``: setup slack went from +41.6 to +24.4 ps, hold from +8.2
+to +8.7 ps, cell area from 1,822 to 1,906 um2 and the synthesized cells from
+6,646 to 6,546, all with run 17's netlist and layout.
+
+DRC reads a sample of windows. Other samples of the same final layouts are
+recorded below.
