@@ -68,14 +68,14 @@ Findings
      - serious
      - The chain order is a committed file that later layouts reuse. Proofs
        hold ``scan_en`` at 0 and leave the scan outputs out.
-     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``); the refit (run 16) keeps the base's chains, passes the same scan shift, and ``make refit-eq`` proves its netlist against the RTL and the base's (``runs/refit.rst``). From run 17 the top's segment closes each chain, so sign-off's own ``equiv`` and ``rtl`` pass on the base (``runs/scan_tail.rst``).
+     - ``make place`` reuses ``flow/scan/LEVEL.chains``; ``make eq`` proves the final netlists of run 12 with ``scan_en`` at 0; ``make scan-shift`` traces every chain of run 12 against the committed files and shifts through all 16 (``runs/own_checks.rst``); the refit (run 16) keeps the base's chains, passes the same scan shift, and ``make refit-eq`` proves its netlist against the RTL and the base's (``runs/refit.rst``). From run 17 the top's segment closes each chain, so sign-off's own ``equiv`` and ``rtl`` pass (``runs/scan_tail.rst``), and whole runs of the base and the refit give SIGNOFF PASS (``runs/top_signoff.rst``).
    * - R7
      - IR drop judged at TT. A grid at 81% of its limit at TT is 1.23 times
        over it at SS.
      - serious
      - Power and IR are judged at SS. The 3% is shared as 2.0% in a lane and
        1.0% at the top.
-     - The limits files (``[power] corner``, ``ir_drop_pct`` 2.0 and 1.0); sign-off's ``ir`` check at SS passed on run 12 at both levels (lane 0.47%, ``runs/lane_signoff.rst``; top, ``runs/top_signoff.rst``).
+     - The limits files (``[power] corner``, ``ir_drop_pct`` 2.0 and 1.0); sign-off's ``ir`` check at SS passed on run 12 at both levels and again in the whole runs of run 17 (lane 0.47%, ``runs/lane_signoff.rst``; top 0.78% in both revisions, ``runs/top_signoff.rst``).
    * - R8
      - A registered ``res_ready`` takes a result twice, or halves the port's
        rate below the 0.67 results a cycle that eight lanes need.
@@ -96,7 +96,7 @@ Findings
      - serious
      - M6 and M7 trunk from the west pin to the centre, then a balanced tree.
        Port budgets count from the mean arrival.
-     - Clock plan in the *Afyon-CABAC specification*; run 12's trees (``runs/top_clock_tree.rst``); ``make flat-timing`` measures 52.8 ps of skew at SS and 43.1 ps at FF over every ``clk`` register of all levels, and port registers within 23.3 ps of the mean (``runs/own_checks.rst``); sign-off's ``clocks`` check passed at both levels.
+     - Clock plan in the *Afyon-CABAC specification*; run 12's trees (``runs/top_clock_tree.rst``); ``make flat-timing`` measures 52.8 ps of skew at SS and 43.1 ps at FF over every ``clk`` register of all levels on run 12, and 54.1 and 45.8 ps on run 17, and port registers within 23.3 ps of the mean (``runs/own_checks.rst``); sign-off's ``clocks`` check passed at both levels, on run 17 with the top's port registers within 7.3 ps of the mean (``runs/top_signoff.rst``).
    * - R11
      - ``COPIES`` other than 4 coded nothing with the fifth copy, or left the
        fourth candidate without a count.
