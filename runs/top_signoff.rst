@@ -133,3 +133,38 @@ to +8.7 ps, cell area from 1,822 to 1,906 um2 and the synthesized cells from
 
 DRC reads a sample of windows. Other samples of the same final layouts are
 recorded below.
+
+Other samples of DRC windows
+----------------------------
+
+The DRC check reads a sample of the die's 10 um windows, drawn by a seed
+(0 in the whole runs above). The same final layouts of run 17 were checked
+again on the sample of seed 1, each in a folder of its own
+(``signoff run signoff/afyon_cabac.toml --only drc --seed 1 -j 7 --out
+build/signoff/drc_seed1_base``, and the same with ``-D revision=refit`` into
+``drc_seed1_refit``; 33 minutes each, side by side)::
+
+    PASS  drc          3 of 3 items passed, 1995 s
+        note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+        note: 172631 markers lie in 13 rules that stock blocks break too, and are not judged
+
+    PASS  drc          3 of 3 items passed, 1967 s
+        note: the deck ran on 378 of the die's 1888 windows; --seed draws others
+        note: 170391 markers lie in 13 rules that stock blocks break too, and are not judged
+
+=========== ====== ================ ==================== ===================
+Revision    Seed   Windows read     Markers judged       Verdict
+=========== ====== ================ ==================== ===================
+Base        0      402 of 2,006     0                    pass
+Base        1      402 of 2,006     0                    pass
+Refit       0      378 of 1,888     0                    pass
+Refit       1      378 of 1,888     0                    pass
+=========== ====== ================ ==================== ===================
+
+Compared by the extent of the cells' shapes in each window file, the two
+samples share about 175 windows in the base and 164 in the refit, so the two
+seeds together read about 627 of the base's 2,006 windows and 587 of the
+refit's 1,888. These two sums are estimates from the window files, not
+figures of the sign-off command. About two thirds of each die has not been
+read by the deck. An earlier base run with seed 2 was stopped unfinished
+after 31 minutes (``runs/scan_tail.rst``) and is not counted.
