@@ -113,8 +113,8 @@ on an M6 and M7 trunk to the centre of the die, where a balanced tree serves
 the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
-timing across the hierarchy with every lane's netlist and parasitics (run 17,
-``make flat-timing``).
+timing across the hierarchy with every lane's netlist and parasitics
+(``make flat-timing`` in the release run, run 18).
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
@@ -215,7 +215,8 @@ slack than with the project's constraints.
 The slacks are the same within 0.01 ps except at ports whose registers share
 more of the clock tree with the standing register than the trunk. There the
 project's constraints take common-path credit deeper in the tree than one
-number can carry, and the hand-off slack is lower (run 17 layout):
+number can carry, and the hand-off slack is lower (run 17's layout, which
+the release run rebuilt unchanged):
 
 =============== =============================== =================================
 Level           Figures lower                   Largest difference

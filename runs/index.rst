@@ -280,6 +280,17 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,531 (73%)
      - `scan tail <scan_tail.rst>`_
+   * - 18
+     - 484f3ca
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release run: clean checkout to GDS and views, whole sign-off and ``--release`` runs, every own check; SIGNOFF PASS at all three
+     - +24.4 (top), +22.2 (lane)
+     - 0
+     - +8.7 (top), +0.5 (lane)
+     - 0
+     - 0
+     - 135,531 (73%)
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -297,25 +308,16 @@ and 98.6% at the top. None of runs 1 to 13 called for an RTL change. A later
 change needs a reason from a report, a review or a failing test, and is
 recorded here.
 
-Release run
------------
+Release runs
+------------
 
-``make signoff`` ran once from a clean checkout of commit 99feddb, with an
-empty build folder (``SIGNOFF_JOBS=4``, ``THREADS=8``, about 2 h 50 min
-beside other runs). It rebuilt both levels, the refit and the views, and
-every own check passed: the final-layout checks and Vt mix, flat timing at
-SS and FF in both modes for both revisions, scan shift and the netlist
-four-state check for both revisions, the RTL four-state check, all five
-equivalence proofs and the routed-layout gate for all three layouts. The
-sign-off command gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the
-top, on the two ``tool:`` items. The refit's run failed one item more::
+An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
+2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
+two ``tool:`` items of the scan stitching, which run 17 removed, and failed
+the refit's record check for want of its rows in ``runs/signoff.csv``.
 
-    ERROR record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for afyon_cabac-refit: run once with --record, and commit it
-    SIGNOFF FAIL afyon_cabac-refit (not signed off): 28 passed; failed: record; open: equiv, rtl
-
-That checkout predates commit bd75f7c, which added the refit's rows to
-``runs/signoff.csv`` from its recorded run. On commit 07bc362,
-``signoff run signoff/afyon_cabac.toml -D revision=refit --only slack,record``
-passes the record item (4 of 4 figures within their bounds). The whole
-release run has not been repeated since.
+Run 18 is the release run of release 1.0 (commit 484f3ca): ``make signoff``
+from a clean checkout and then ``--release`` runs of the lane, the base and
+the refit, all SIGNOFF PASS, with every own check passed
+(``runs/release.rst``). The whole sign-off runs of run 17 and its second DRC
+sample are in ``runs/top_signoff.rst``.

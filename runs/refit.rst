@@ -109,5 +109,5 @@ that the mutant record discusses.
 
 Run 17 rebuilt the refit after the top's scan segment moved to the tail of
 each chain. Its whole run gives SIGNOFF PASS, with the ``[frozen]`` check
-and the refit's own outline goal (186,890 um2, at most 187,177), and is
+and the refit's own outline goal (186,891 um2, at most 187,177), and is
 recorded with the base's in ``runs/top_signoff.rst``.

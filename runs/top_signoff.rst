@@ -118,7 +118,7 @@ Item                              Figure
 ``ir drop/VDD`` and ``drop/VSS``  0.78% and 0.73% (at most 1.0%)
 ``power total``                   156.2 mW, workload run, SS
 ``coverage lines``, ``branches``  99.05% and 98.59% (at least 90%)
-``goals die_area_um2``            197,030 um2 (at most 197,100); refit 186,890 um2 (at most 187,177)
+``goals die_area_um2``            197,028 um2 (at most 197,100); refit 186,891 um2 (at most 187,177)
 ``goals bench_latency_cycles``    20 (at most 21)
 ``goals bench_batch_cycles``      12 (at most 12)
 ``lvs opens``, ``shorts``         0 of 22,543 nets open, 0 shorts
