@@ -78,8 +78,10 @@ The lane's DRC read 37 of its 182 windows and the refit's 378 of 1,888.
 Not run or not judged
 ---------------------
 
-* The CI script (``.ci/run``) was not run in this checkout. Its bench and
-  ``COPIES`` runs and the early sign-off runs are not part of
-  ``make signoff``.
+* The CI script (``.ci/run``) was not run in the release checkout. Its
+  bench and ``COPIES`` runs and the early sign-off runs are not part of
+  ``make signoff``. It ran afterwards on a clean checkout of commit dbb1fab,
+  which adds only these records and documents, and passed 18 of 18 steps in
+  41 minutes.
 * DRC read the default sample of windows (seed 0). A second sample of the
   same layouts is recorded in ``runs/top_signoff.rst``.
