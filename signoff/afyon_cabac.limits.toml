@@ -107,3 +107,15 @@ max = 21
 [[goal]]
 figure = "die_area_um2"
 max = 197100
+
+# release 1.1, power: the top's own logic at most 5.4 mW, 20% below release
+# 1.0's 6.71 mW, and the whole block, eight lanes included, at most 141 mW
+# on the workload at SS (release 1.0: 156.2 mW)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 5.4
+
+[[goal]]
+figure = "power_mw"
+max = 141.0

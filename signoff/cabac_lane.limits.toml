@@ -37,3 +37,10 @@ macro_mw.fakeram_256x128 = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 16700
+
+# release 1.1, power: the lane's logic (all but its two SRAMs) at most 7.0 mW
+# on the workload at SS, 20% below release 1.0's 8.75 mW
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.0
