@@ -43,7 +43,7 @@ esac
 # Collect the slow-corner libraries, as synthesis reads them
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
     for group in SEQ INVBUF SIMPLE AO OA; do
         libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)")
     done

@@ -40,6 +40,16 @@ set_dont_use {
     DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
 }
 
+# Gate the clocks of registers that already have an enable
+# ICGx2 is freed from the bar above for this use only, so the mapper can't
+# pick it for anything else. A gate draws about what one free-running flop
+# draws, and a gated flop about a twentieth of it, so a group pays from two
+# bits at any duty below one half. Four bits leave room for the full-load
+# duty. Registers behind the RTL's own gates get no second gate.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+unset_dont_use $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits 4 -not_behind_gates
+
 # Keep every register as written and never complemented
 set_register_policy keep
 set_keep_registers
@@ -71,8 +81,9 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Build, keeping the stages for the equivalence check
+# Build, keeping the stages and the clock-gating hints for the equivalence check
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Write netlist and reports
 write_netlist $out_dir/$level.v
