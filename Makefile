@@ -44,10 +44,13 @@ $(LANE_NETLIST): $(LANE_SYNTH_STAMP)
 # layout writes, so the lane is placed before the top is synthesized.
 LANE_VIEW := $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL)_SS.lib
 TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/$(TOP_LEVEL).v
-TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl $(LANE_VIEW),$(SYNTH) $(SYNTH_VERSION))
+TOP_SYNTH_STAMP := $(call stamp,$(TOP_LEVEL).synth,$(RTL) constraints/$(TOP_LEVEL).func.sdc tools/synth.tcl,$(SYNTH) $(SYNTH_VERSION))
 
-# The abstract step writes the view a moment before the LEF, so the netlist
-# follows the LEF's date, and the stamp follows the view's content.
+# Stamps hold committed files only. A built file such as the lane's view is
+# summed when make reads this file, which on a clean checkout is before it
+# exists, so the next make call would see a new sum and build again. Built
+# inputs are plain prerequisites instead. The abstract step writes the view
+# a moment before the LEF, so the netlist follows the LEF's date.
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP) $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef
 	@echo "synth: $(TOP_LEVEL)"
 	mkdir -p $(@D)
@@ -64,13 +67,13 @@ TOP_EQ_STAMP := $(call stamp,$(TOP_LEVEL).eq,$(RTL) tools/eq.sh,$(EQUIV) $(EQUIV
 $(BUILD)/$(LANE_LEVEL)/eq/passed: $(LANE_EQ_STAMP) $(LANE_EQ_NETLIST)
 	@echo "eq: $(LANE_LEVEL)"
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
-	    bash tools/eq.sh $(LANE_LEVEL) $(LANE_EQ_NETLIST) $(@D) $(BUILD)/$(LANE_LEVEL)/synth/stages
+	    bash tools/eq.sh $(LANE_LEVEL) $(LANE_EQ_NETLIST) $(@D) $(BUILD)/$(LANE_LEVEL)/synth/hints
 	touch $@
 
 $(BUILD)/$(TOP_LEVEL)/eq/passed: $(TOP_EQ_STAMP) $(TOP_EQ_NETLIST)
 	@echo "eq: $(TOP_LEVEL)"
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
-	    bash tools/eq.sh $(TOP_LEVEL) $(TOP_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/stages
+	    bash tools/eq.sh $(TOP_LEVEL) $(TOP_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/hints
 	touch $@
 
 # The refit proves its netlist against the RTL and against the base's
@@ -81,7 +84,7 @@ REFIT_EQ_STAMP := $(call stamp,$(TOP_LEVEL)_refit.eq,$(RTL) tools/eq.sh,$(EQUIV)
 $(REFIT_BUILD)/eq/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST)
 	@echo "eq: $(TOP_LEVEL) refit against the RTL"
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
-	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/stages
+	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D) $(BUILD)/$(TOP_LEVEL)/synth/hints
 	touch $@
 
 $(REFIT_BUILD)/eq_base/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST) $(TOP_EQ_NETLIST)

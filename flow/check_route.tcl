@@ -411,10 +411,10 @@ report_item [expr {$routed > 0 && [llength $unrouted] == 0}] "routed nets" \
 # newer than the database that its stage started from.
 set drc_report $build_dir/route/drc.rpt
 set drc_base $build_dir/cts/cts.odb
-if {[file exists $build_dir/eco/drc.rpt] && [file exists $build_dir/route/route.odb]
-        && [file mtime $build_dir/eco/drc.rpt] >= [file mtime $build_dir/route/route.odb]} {
+if {[file exists $build_dir/eco/drc.rpt] && [file exists $build_dir/vt/vt.odb]
+        && [file mtime $build_dir/eco/drc.rpt] >= [file mtime $build_dir/vt/vt.odb]} {
     set drc_report $build_dir/eco/drc.rpt
-    set drc_base $build_dir/route/route.odb
+    set drc_base $build_dir/vt/vt.odb
 }
 if {$revision eq "refit"} {
     # The refit's only routing is its ECO on the base's routed layout

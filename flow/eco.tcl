@@ -3,7 +3,7 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 source $::env(PNR_HOOKS)
-set route_dir $::env(BUILD_DIR)/route
+set input_dir $::env(BUILD_DIR)/vt
 set out_dir $::env(BUILD_DIR)/eco
 file mkdir $out_dir
 
@@ -15,11 +15,13 @@ file delete -force $out_dir/drc.rpt $out_dir/antenna.rpt
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_rounds [llength $hold_cells]
 
-# Aim 1 ps past zero at every hold endpoint
+# Aim 2 ps past zero at every hold endpoint, so that sign-off reads at
+# least 1 ps
 # The router moves neighbouring wires and the clock tree a little when it
-# routes the new cells, and the flow's own extraction reads hold up to 0.6 ps
-# better than sign-off's on the same layout.
-set hold_margin 1.0
+# routes the new cells, and the flow's own extraction read hold up to 0.6 ps
+# better than sign-off's on the same layout (release 1.0: 1.0 ps here, 0.47
+# ps in sign-off on the lane's worst scan link).
+set hold_margin 2.0
 
 # Leave an endpoint alone unless a delay cell fits into its setup slack at
 # the slow corner, where the longest HB cell takes about 60 ps at a light load.
@@ -27,7 +29,7 @@ set setup_room 100.0
 
 # Fill, decaps first, as in the routing step
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
@@ -44,7 +46,7 @@ foreach corner $corners {
         read_liberty -corner $corner $file
     }
 }
-read_db $route_dir/route.odb
+read_db $input_dir/vt.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -62,7 +64,7 @@ set parasitics_dir ""
 if {[info exists ::env(SIGNOFF_DIRS)]} {
     foreach dir $::env(SIGNOFF_DIRS) {
         if {[file exists $dir/layout/final.def] && [file exists $dir/parasitics/FF.spef]
-                && ![catch {exec cmp -s $dir/layout/final.def $route_dir/route.def}]} {
+                && ![catch {exec cmp -s $dir/layout/final.def $input_dir/vt.def}]} {
             set parasitics_dir $dir
             break
         }

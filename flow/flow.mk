@@ -14,23 +14,25 @@ FINAL_SCRIPTS := flow/finish.tcl flow/merge_gds.py
 PNR_ID := $(PNR) $(PNR_VERSION)
 
 # Stamps over the inputs of each stage besides the previous stage's database
-LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,$(LANE)/synth/cabac_lane.v \
+LANE_FLOORPLAN_STAMP := $(call stamp,cabac_lane.floorplan,\
 	constraints/cabac_lane.func.sdc $(LANE_SETTINGS) flow/floorplan.tcl flow/cabac_lane/pdn.tcl \
 	flow/scan_swap.tcl,$(PNR_ID))
 LANE_PLACE_STAMP := $(call stamp,cabac_lane.place,$(LANE_SETTINGS) $(PLACE_SCRIPTS) \
 	flow/scan/cabac_lane.chains,$(PNR_ID))
 LANE_CTS_STAMP := $(call stamp,cabac_lane.cts,$(LANE_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
 LANE_ROUTE_STAMP := $(call stamp,cabac_lane.route,$(LANE_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
+LANE_VT_STAMP := $(call stamp,cabac_lane.vt,$(LANE_SETTINGS) flow/vt_swap.tcl $(PNR_HOOKS),$(PNR_ID))
 LANE_ECO_STAMP := $(call stamp,cabac_lane.eco,$(LANE_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
 LANE_FINAL_STAMP := $(call stamp,cabac_lane.final,$(LANE_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
 LANE_ABSTRACT_STAMP := $(call stamp,cabac_lane.abstract,$(LANE_SETTINGS) flow/abstract.tcl $(PNR_HOOKS),$(PNR_ID))
-TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,$(TOP)/synth/afyon_cabac.v \
+TOP_FLOORPLAN_STAMP := $(call stamp,afyon_cabac.floorplan,\
 	constraints/afyon_cabac.func.sdc $(TOP_SETTINGS) flow/floorplan.tcl flow/afyon_cabac/pdn.tcl \
 	flow/scan_swap.tcl,$(PNR_ID))
 TOP_PLACE_STAMP := $(call stamp,afyon_cabac.place,$(TOP_SETTINGS) $(PLACE_SCRIPTS) \
 	flow/scan/afyon_cabac.chains,$(PNR_ID))
 TOP_CTS_STAMP := $(call stamp,afyon_cabac.cts,$(TOP_SETTINGS) flow/cts.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ROUTE_STAMP := $(call stamp,afyon_cabac.route,$(TOP_SETTINGS) flow/route.tcl $(PNR_HOOKS),$(PNR_ID))
+TOP_VT_STAMP := $(call stamp,afyon_cabac.vt,$(TOP_SETTINGS) flow/vt_swap.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_ECO_STAMP := $(call stamp,afyon_cabac.eco,$(TOP_SETTINGS) flow/eco.tcl $(PNR_HOOKS),$(PNR_ID))
 TOP_FINAL_STAMP := $(call stamp,afyon_cabac.final,$(TOP_SETTINGS) $(FINAL_SCRIPTS),$(PNR_ID))
 REFIT_ECO_STAMP := $(call stamp,afyon_cabac_refit.eco,$(TOP_SETTINGS) flow/refit_start.tcl $(PNR_HOOKS),$(PNR_ID))
@@ -64,8 +66,8 @@ define run_step
 	fi
 endef
 
-.PHONY: lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract \
-	top-floorplan top-place top-cts top-route top-eco top-final refit-final \
+.PHONY: lane-floorplan lane-place lane-cts lane-route lane-vt lane-eco lane-final lane-abstract \
+	top-floorplan top-place top-cts top-route top-vt top-eco top-final refit-final \
 	place route eco final \
 	check-floorplan check-final check-route flat-timing pictures lane-early top-early views
 
@@ -78,6 +80,7 @@ lane-floorplan: $(LANE)/floorplan/scan_swap.odb
 lane-place: $(LANE)/place/detail.odb
 lane-cts: $(LANE)/cts/cts.odb
 lane-route: $(LANE)/route/route.odb
+lane-vt: $(LANE)/vt/vt.odb
 lane-eco: $(LANE)/eco/eco.odb
 lane-final: $(LANE)/final/cabac_lane.gds
 lane-abstract: $(LANE)/abstract/cabac_lane.lef
@@ -85,6 +88,7 @@ top-floorplan: $(TOP)/floorplan/scan_swap.odb
 top-place: $(TOP)/place/detail.odb
 top-cts: $(TOP)/cts/cts.odb
 top-route: $(TOP)/route/route.odb
+top-vt: $(TOP)/vt/vt.odb
 top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/afyon_cabac.gds
 place: lane-place top-place
@@ -112,8 +116,12 @@ $(LANE)/cts/cts.odb: $(LANE_CTS_STAMP) $(LANE)/place/detail.odb
 $(LANE)/route/route.odb: $(LANE_ROUTE_STAMP) $(LANE)/cts/cts.odb
 	$(call run_step,cabac_lane,flow/route.tcl,$(LANE)/logs/route.log)
 
-# Lane timing ECO on the routed layout
-$(LANE)/eco/eco.odb: $(LANE_ECO_STAMP) $(LANE)/route/route.odb
+# Lane threshold swap on the routed layout
+$(LANE)/vt/vt.odb: $(LANE_VT_STAMP) $(LANE)/route/route.odb
+	$(call run_step,cabac_lane,flow/vt_swap.tcl,$(LANE)/logs/vt_swap.log)
+
+# Lane hold ECO after the swap
+$(LANE)/eco/eco.odb: $(LANE_ECO_STAMP) $(LANE)/vt/vt.odb
 	$(call run_step,cabac_lane,flow/eco.tcl,$(LANE)/logs/eco.log,SIGNOFF_DIRS='$(LANE_SIGNOFF_DIRS)')
 
 # Lane database, DEF, netlist and GDS
@@ -148,8 +156,12 @@ $(TOP)/cts/cts.odb: $(TOP_CTS_STAMP) $(TOP)/place/detail.odb
 $(TOP)/route/route.odb: $(TOP_ROUTE_STAMP) $(TOP)/cts/cts.odb
 	$(call run_step,afyon_cabac,flow/route.tcl,$(TOP)/logs/route.log)
 
-# Top timing ECO on the routed layout
-$(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/route/route.odb
+# Top threshold swap on the routed layout
+$(TOP)/vt/vt.odb: $(TOP_VT_STAMP) $(TOP)/route/route.odb
+	$(call run_step,afyon_cabac,flow/vt_swap.tcl,$(TOP)/logs/vt_swap.log)
+
+# Top hold ECO after the swap
+$(TOP)/eco/eco.odb: $(TOP_ECO_STAMP) $(TOP)/vt/vt.odb
 	$(call run_step,afyon_cabac,flow/eco.tcl,$(TOP)/logs/eco.log,SIGNOFF_DIRS='$(TOP_SIGNOFF_DIRS)')
 
 # Top database, DEF, netlist and GDS, with the lane's GDS merged in

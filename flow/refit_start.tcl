@@ -12,7 +12,7 @@ if {$revision ne "refit"} {
 
 # Fill, decaps first, as in the routing step
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

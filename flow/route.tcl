@@ -16,10 +16,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_buffer_percent 40
 
 # Fill, decaps first
-# Each gap takes fill of its neighbours' threshold voltage, so both flavours
-# are listed.
+# Each gap takes fill of its neighbours' threshold voltage, so every flavour
+# is listed.
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

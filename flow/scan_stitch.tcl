@@ -111,6 +111,21 @@ foreach clock $scan_clock_order {
     puts "scan flops on $clock: [llength $members($clock)]"
 }
 
+# Write the chain order file
+proc write_scan_order {chains} {
+    global level scan_order_file scan_chain_count
+    file mkdir [file dirname $scan_order_file]
+    set handle [open $scan_order_file w]
+    puts $handle "# Scan chain order of $level, written by flow/scan_stitch.tcl from placement; later layouts reuse it"
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        puts $handle "chain $chain"
+        foreach name [lindex $chains $chain] {
+            puts $handle $name
+        }
+    }
+    close $handle
+}
+
 # Reuse the committed order when it holds exactly these flops
 set chains {}
 if {[file exists $scan_order_file]} {
@@ -135,7 +150,27 @@ if {[file exists $scan_order_file]} {
         set chains $stored
         puts "scan order: reused $scan_order_file"
     } else {
-        puts "scan order: $scan_order_file does not match the netlist, ordering anew"
+        # Match by register bit where only the flop's suffix changed
+        # Synthesis names a flop after its register bit and its kind, and a
+        # flop whose enable became a clock gate changes kind, not place in
+        # the chain.
+        set current_name [dict create]
+        foreach name $flop_names {
+            dict set current_name [regsub {\$_\w+$} $name ""] $name
+        }
+        set stored_bits [lmap name $stored_names {regsub {\$_\w+$} $name ""}]
+        if {[llength $stored] == $scan_chain_count && [dict size $current_name] == [llength $flop_names]
+                && [lsort $stored_bits] eq [lsort [dict keys $current_name]]} {
+            set chains [lmap chain $stored {
+                lmap name $chain {
+                    expr {$name eq "lockup" ? "lockup" : [dict get $current_name [regsub {\$_\w+$} $name ""]]}
+                }
+            }]
+            write_scan_order $chains
+            puts "scan order: reused $scan_order_file by register bit, flop names renewed"
+        } else {
+            puts "scan order: $scan_order_file does not match the netlist, ordering anew"
+        }
     }
 }
 
@@ -196,16 +231,7 @@ if {[llength $chains] == 0} {
         lappend chains $final
     }
 
-    file mkdir [file dirname $scan_order_file]
-    set handle [open $scan_order_file w]
-    puts $handle "# Scan chain order of $level, written by flow/scan_stitch.tcl from placement; later layouts reuse it"
-    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-        puts $handle "chain $chain"
-        foreach name [lindex $chains $chain] {
-            puts $handle $name
-        }
-    }
-    close $handle
+    write_scan_order $chains
     puts "scan order: wrote $scan_order_file"
 }
 

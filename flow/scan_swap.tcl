@@ -63,6 +63,47 @@ if {[llength $refused]} {
 }
 puts "scan flops swapped: $swapped"
 
+# Open every clock gate in shift mode
+# Synthesis ties the test input of the gates that it infers low, so shift
+# would clock none of their flops. A tie cell left without loads goes.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_en} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        $test_pin disconnect
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend ties [$driver getInst]
+            }
+        }
+    }
+    $test_pin connect $scan_en
+    incr opened
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+    set net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "clock gates opened by scan_en: $opened, tie cells removed: $removed"
+
 # Report the area that the swap added
 report_design_area
 

@@ -27,14 +27,14 @@ for file in "$top_netlist" "$lane_netlist" "${cell_files[@]}" sim/fakeram_256x12
     [ -s "$file" ] || fail "missing input $file"
 done
 
-# Name the kit's cell models for both Vt flavours of the netlists
+# Name the kit's cell models for every Vt flavour of the netlists
 # The kit ships its models for the regular-Vt cells only, and a cell's logic
 # is the same at every Vt.
 rm -rf "$build"
 mkdir -p "$build/cells"
 for file in "${cell_files[@]}"; do
     name=$(basename "$file" .v)
-    for flavour in L SL; do
+    for flavour in L SL R; do
         sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$build/cells/${name}_$flavour.v" \
             || fail "could not copy $file"
     done

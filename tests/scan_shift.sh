@@ -56,15 +56,15 @@ done
 echo "scan_shift: top $top_netlist"
 echo "scan_shift: lane $lane_netlist"
 
-# Name the kit's cell models for both Vt flavours of the netlists
+# Name the kit's cell models for every Vt flavour of the netlists
 # The kit ships its models for the regular-Vt cells only, and the logic of a
 # cell is the same at every Vt, so a renamed run-time copy serves the LVT and
-# SLVT cells.
+# SLVT cells, and a plain copy the RVT cells.
 rm -rf "$build/cells" "$build/scan_chains.sv" "$build/chains.txt" "$build/sim.log"
 mkdir -p "$build/cells"
 for file in "${cell_files[@]}"; do
     name=$(basename "$file" .v)
-    for flavour in L SL; do
+    for flavour in L SL R; do
         sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$build/cells/${name}_$flavour.v" \
             || fail "could not copy $file"
     done

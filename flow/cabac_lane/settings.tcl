@@ -32,11 +32,12 @@ set lef_files [list \
     $platform_dir/lef/asap7_tech_1x_201209.lef \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform_dir/lef/fakeram_256x128.lef]
 
 foreach corner {SS TT FF} {
     set corner_libs($corner) {}
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         lappend corner_libs($corner) \
             [glob $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib.gz] \
             [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz] \
@@ -48,7 +49,9 @@ foreach corner {SS TT FF} {
     lappend corner_libs($corner) $lib_dir/fakeram_256x128.lib
 }
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*}
+# RVT cells enter only by the threshold swap after routing, so that
+# placement, the tree and repair see the cells that they saw before.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* *_ASAP7_75t_R}
 
 # Design
 set netlist build/cabac_lane/synth/cabac_lane.v
