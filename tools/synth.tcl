@@ -40,15 +40,20 @@ set_dont_use {
     DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
 }
 
-# Gate the clocks of registers that already have an enable
+# Gate the clocks of the lane's registers that already have an enable
+# The top takes no gates: its tree is built net by net from the trunk, which
+# leaves a gated branch unbalanced, and its gated port registers came up to
+# 73 ps after the mean clock arrival, against 47.6 ps allowed.
 # ICGx2 is freed from the bar above for this use only, so the mapper can't
 # pick it for anything else. A gate draws about what one free-running flop
 # draws, and a gated flop about a twentieth of it, so a group pays from two
 # bits at any duty below one half. Four bits leave room for the full-load
 # duty. Registers behind the RTL's own gates get no second gate.
 set clock_gate_cell ICGx2_ASAP7_75t_L
-unset_dont_use $clock_gate_cell
-set_clock_gating -cells $clock_gate_cell -min_bits 4 -not_behind_gates
+if {$level eq "cabac_lane"} {
+    unset_dont_use $clock_gate_cell
+    set_clock_gating -cells $clock_gate_cell -min_bits 4 -not_behind_gates
+}
 
 # Keep every register as written and never complemented
 set_register_policy keep
