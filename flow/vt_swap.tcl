@@ -9,9 +9,12 @@ file mkdir $out_dir
 
 # Setup slack that every swapped cell must keep at the slow corner
 # The flow's extraction read the lane's setup 4.1 ps better than sign-off on
-# the same layout, and flat timing read the top's paths up to 14.4 ps worse
-# than the top alone (release 1.0), so 20 ps leaves both positive.
-set setup_margin 20.0
+# the same layout (release 1.0), so 20 ps leaves the lane positive. Flat
+# timing reads the top's input paths later by the distance of the top's
+# registers from the mean arrival of all registers (24.6 ps once the lane's
+# registers came later than its timing view tells) plus the 14.4 ps seen in
+# release 1.0, so the top keeps 40 ps.
+set setup_margin [expr {$level eq "cabac_lane" ? 20.0 : 40.0}]
 
 # One step up in threshold for each flavour
 array set slower {L R SL L}

@@ -55,6 +55,8 @@ set lef_files [list \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     build/cabac_lane/abstract/cabac_lane.lef]
 
+# The kit has two RVT views of the simple gates at FF. The first, of the
+# same release as every other view, is the one that sign-off reads.
 foreach corner {SS TT FF} {
     set corner_libs($corner) {}
     foreach vt {LVT SLVT RVT} {
@@ -62,7 +64,7 @@ foreach corner {SS TT FF} {
             [glob $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib.gz] \
             [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz] \
             [glob $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_*.lib.gz] \
-            [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz] \
+            [lindex [lsort [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz]] 0] \
             [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
     }
     lappend corner_libs($corner) build/cabac_lane/abstract/cabac_lane_$corner.lib
