@@ -100,6 +100,9 @@ foreach inst [$block getInsts] {
 puts "vt: [llength $candidates] candidate cells"
 
 # Worst setup slack over the pins of a cell
+# A cell that no timed path passes, such as a buffer of scan_en, which is held
+# by case analysis, reads 1e9 and keeps its threshold: sign-off still checks
+# its slew, which an RVT buffer there broke (0.359 ns against 0.32 ns).
 proc cell_slack {inst} {
     set worst 1e9
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -136,7 +139,8 @@ foreach tier $tiers {
         if {[dict exists $swapped $name] || [dict exists $undone $name]} {
             continue
         }
-        if {[cell_slack $inst] >= $tier} {
+        set slack [cell_slack $inst]
+        if {$slack >= $tier && $slack < 1e9} {
             lappend trial $inst
         }
     }
