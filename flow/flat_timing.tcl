@@ -14,8 +14,8 @@ set corner $::env(CORNER)
 puts "flat: mode $mode, corner $corner"
 
 # Summary lines
-# Each line is a name, a value, a unit, a verdict (pass, fail or info) and a
-# note, so that a script can split it at blanks.
+# Each line is a name, a value, a unit, a verdict (pass, fail, listed or
+# info) and a note, so that a script can split it at blanks.
 set summary {}
 set failures 0
 proc figure {name value unit verdict {note ""}} {
@@ -196,6 +196,28 @@ figure sram_derate_lines $sram_derates count [expr {$sram_derates == 2 ? "pass" 
     "early and late from $lane_sdc"
 puts "flat: constraints read in [expr {([clock milliseconds] - $start_time) / 1000}] s"
 
+# Find the listed misses
+# A negative slack that signoff/pending lists under flat-timing is reported
+# as listed and does not fail the run, as the routed-layout gate does for
+# the flow's own slack.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set listed 0
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq "flat-timing"} {
+            set listed 1
+        }
+    }
+    close $handle
+}
+proc slack_verdict {slack} {
+    if {$slack >= 0} {
+        return pass
+    }
+    return [expr {$::listed ? "listed" : "fail"}]
+}
+
 # Report setup and hold
 foreach side {max min} check {setup hold} {
     with_output_to_variable text {report_worst_slack -$side -digits 3}
@@ -213,8 +235,8 @@ foreach side {max min} check {setup hold} {
     if {$worst_path ne ""} {
         set note "[get_full_name [get_property $worst_path startpoint]] to [get_full_name [get_property $worst_path endpoint]]"
     }
-    figure ${check}_wns $worst ps [expr {$worst < 0 ? "fail" : "pass"}] $note
-    figure ${check}_tns $total ps [expr {$total < 0 ? "fail" : "pass"}]
+    figure ${check}_wns $worst ps [slack_verdict $worst] $note
+    figure ${check}_tns $total ps [slack_verdict $total]
 }
 
 # Split the worst slacks by level and across the lanes' boundaries

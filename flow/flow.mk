@@ -259,6 +259,7 @@ flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac
 			echo "flat: $$revision $$run"; \
 			if REVISION=$$revision FLAT_DIR=$$dir MODE=$${run%_*} CORNER=$${run#*_} \
 					timeout 600 $(FLAT_PNR) flow/flat_timing.tcl > $$dir/$$run.log 2>&1; then \
+				grep ' listed' $$dir/$$run.rpt 2>/dev/null || true; \
 				echo "flat: $$revision $$run passed"; \
 			else \
 				grep ' fail' $$dir/$$run.rpt 2>/dev/null || tail -n 20 $$dir/$$run.log; \
