@@ -161,3 +161,73 @@ Findings
        inwards.
      - ``runs/lane_routing.rst`` (global route before and after);
        ``make check-floorplan`` holds the new places and orientations
+
+Release 1.1 plan: power recovery
+--------------------------------
+
+The plan of release 1.1 was read by one reviewer against the requirements,
+the released design and the release 1.0 power figures before the work
+started. Each row gives the failing case in the first plan and the fix now in
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the first plan
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The lane misses its power goal after three attempts and lists it. The
+       lane then reads SIGNOFF OPEN, the top's ``levels`` check needs the
+       lane to pass, and ``--release`` allows nothing open, so no level can
+       be released while the README names 1.1.
+     - serious
+     - Release 1.1 is declared only when ``--release`` passes on the lane,
+       the base and the refit. Otherwise release 1.0 stays the release and
+       the README names the 1.1 candidate's commit, figures and misses.
+     - ``runs/release.rst``, section on release 1.1; README
+   * - P2
+     - The lane's control draw is caught at exactly its bar (14 of 20). A new
+       enable stuck at 1 changes the outputs only in cycles that are not
+       valid, which the locked testbench cannot see, so one such mutant drawn
+       drops the lane below the bar.
+     - serious
+     - No lane RTL change. Synthesis gates the enables that the RTL already
+       has. RTL enables only at the top, with ``--only mutants`` after each
+       edit, and none whose new logic the testbench cannot catch.
+     - sign-off ``mutants`` on both levels; ``runs/power.rst`` (the top's
+       spare-register gates drew 18 of 20 control mutants caught, and were
+       later dropped for clock balance)
+   * - P3
+     - LVT cells or fewer buffers in the lane's tree raise its insertion
+       delay. The chip balances to the block's mean arrival, and the top's
+       sign-off reads the lanes from their timing views, so it would not see
+       the change.
+     - serious
+     - The lane's mean arrival is held within 10 ps of release 1.0's (198 ps
+       at SS, 130 ps at FF), the flat setup margin of release 1.0. The top's
+       tree is rebuilt and flat timing run after each lane change.
+     - ``make flat-timing``; clock arrival table in
+       ``doc/integration.rst``; ``runs/power.rst``
+   * - P4
+     - Power judged at placement has no clock tree or hold cells, while the
+       clock network is a third of the lane's logic power. The top counts
+       each lane at the power of the lane's run in its default folder, so a
+       top judged first reads release 1.0's lanes.
+     - serious
+     - Every step is judged on the routed layout. The lane's whole run in
+       its default folder comes before the top's.
+     - ``runs/power.rst``, one row a step
+   * - P5
+     - The lane's power is that of ``u_lane3``, whose beats arrive in 1.95%
+       of the cycles, and all eight lanes are loaded together only from 634
+       to 1,599 ns of 8,004 ns. A saving on the whole run overstates the
+       saving at full load.
+     - serious
+     - The goals stay on the whole workload run. The power over the
+       full-load window is recorded beside it for 1.0 and 1.1, through
+       configurations that no verdict uses.
+     - ``signoff/*.fullload.toml``; ``runs/power.rst``; README

@@ -275,6 +275,33 @@ order of every chain is in ``flow/scan/afyon_cabac.chains`` and
 100 MHz with both clocks in phase. ``make scan-shift`` shifts a pattern
 through every chain of both revisions' final netlists.
 
+Release 1.1 candidate
+---------------------
+
+Release 1.0 is the released block, and every figure above is its own. A
+candidate for release 1.1, which recovers power, is built by the same
+scripts, but it is not released: the top's own logic misses its power goal,
+and flat timing misses setup by 0.26 ps (``signoff/pending``,
+``runs/power.rst``). If you evaluate the candidate, these are the figures
+that differ (whole sign-off runs and ``make flat-timing`` on the candidate's
+layout):
+
+=================================== =================== ======================
+Figure                              Release 1.0         1.1 candidate
+=================================== =================== ======================
+Lane mean clock arrival, SS and FF  198 ps, 130 ps      206.0 ps, 133.9 ps
+Block mean ``clk`` arrival, SS, FF  699.0 ps, 458.2 ps  779.4 ps, 505.2 ps
+Skew across the hierarchy, SS, FF   54.1 ps, 45.8 ps    45.4 ps, 33.2 ps
+Port registers from the mean        7.3 ps              11.4 ps (flat)
+Lane static drop                    0.47%               0.55%
+Scan chains                         as above            unchanged, same order
+=================================== =================== ======================
+
+The lane's mean arrival moved by 8.0 ps, within the 10 ps that the plan of
+release 1.1 allows. The block's mean arrival moved by 80 ps, because the
+top's tree was rebuilt for the lanes' clock gates, so balance your tree to
+the candidate's figure if you take it.
+
 Limitations
 -----------
 

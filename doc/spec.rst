@@ -387,6 +387,19 @@ M7. The static drop limit of 3% at SS (18.9 mV of 0.63 V) is shared as 2.0%
 (12.6 mV) in a lane and 1.0% (6.3 mV) at the top, because the drops add. Each
 SRAM is taken at 2.0 mW.
 
+Clock gating and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the RTL's own gates, synthesis gates the clock of every lane register
+group of four bits or more whose RTL already has an enable (2,495 bits behind
+200 ICGs), and the flow ties each gate's test enable to ``scan_en``. The top
+takes no such gates, because its tree is built net by net from the trunk and
+leaves a gated branch unbalanced. After routing, cells with setup room at SS
+move from LVT to RVT and from SLVT to LVT, in tiers of slack, keeping 20 ps in
+the lane and 40 ps at the top. Clock-network cells and cells that no timed
+path passes keep their threshold. The hold ECO follows and aims at 2 ps. The
+reasons and figures are in ``runs/power.rst``.
+
 Scan
 ~~~~
 

@@ -291,6 +291,50 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,531 (73%)
      - `release <release.rst>`_
+   * - 19
+     - working tree before e938bba
+     - ``cabac_lane``
+     - release 1.1 trial: clock gates inferred on the lane's enables, routed, power and slack
+     - +41.7
+     - 0
+     - +0.8
+     - 0
+     - --
+     - 16,691
+     - `power <power.rst>`_
+   * - 20
+     - e938bba
+     - ``cabac_lane``
+     - plus the RVT swap after routing and the hold ECO aimed at 2 ps
+     - +22.1
+     - 0
+     - +1.0
+     - 0
+     - --
+     - 16,691
+     - `power <power.rst>`_
+   * - 21
+     - working tree
+     - ``afyon_cabac``
+     - top attempts 1 to 3 for the power goal (gates, delay-cell hold, setup margins)
+     - -3.4 to +16.2
+     - --
+     - +8.7 to +10.5
+     - 0
+     - --
+     - 197,028
+     - `power <power.rst>`_
+   * - 22
+     - 5197831
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.1 candidate: whole sign-off runs with ``--record``; lane SIGNOFF PASS, top OPEN on its power goal; flat setup -0.26 ps
+     - +0.1 (top), +22.1 (lane)
+     - 0
+     - +8.7 (top), +1.0 (lane)
+     - 0
+     - 0
+     - --
+     - `power <power.rst>`_, `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final

@@ -85,3 +85,58 @@ Not run or not judged
   41 minutes.
 * DRC read the default sample of windows (seed 0). A second sample of the
   same layouts is recorded in ``runs/top_signoff.rst``.
+
+Release 1.1 (not declared)
+==========================
+
+Release 1.1 was to recover power with every target of release 1.0 held. It
+is not declared, because the top's own logic power misses its goal after
+three attempts (6.384 mW against 5.4 mW), and the top's ``levels`` and
+``goals`` checks leave both revisions open. Release 1.0 (commit 484f3ca)
+stays the release. The candidate is commit 5197831.
+
+Whole sign-off runs with ``--record`` on the candidate's layout, the lane
+first in its default folder and then the base and the refit side by side on
+7 cores each::
+
+    SIGNOFF PASS cabac_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN afyon_cabac (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN afyon_cabac-refit (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The open item is ``goals:logic_power_mw`` (6.384 mW, at most 5.4), listed in
+``signoff/pending``. DRC ran on the default sample of windows (402 of 2,006
+at the base, 378 of 1,888 at the refit, 37 of 182 in the lane).
+
+Own checks on the same layout:
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+``make flat-timing``        setup -0.26 ps at SS in function mode, a miss that
+                            ``signoff/pending`` lists, so the script reports it
+                            as listed (run with an empty pending list, it
+                            fails, exit 1); hold +2.3 ps at FF, skew
+                            45.4 ps at SS and 33.2 ps at FF, port registers
+                            within 11.4 ps of the mean
+``make scan-shift``         16 of 16 chains pass in both revisions, lengths
+                            6,324, 6,315 and 6,316 as in release 1.0
+``make fourstate``,         pass: no control output unknown 150 cycles after
+``make fourstate-final``    reset, RTL and both revisions' netlists
+``make check-final``        every item passes; lane utilization 63.7% routed
+                            (65.9% in release 1.0), SLVT share 9.4% of all cells
+``make check-route``        every item passes
+``make eq``                 pass: the lane, the base and the refit against the
+                            RTL, and the refit against the base, exit 0 each
+=========================== ====================================================
+
+A clean checkout of the candidate, with an empty build folder, ran ``make
+final views`` in 454 s with ``THREADS=8``. Each level was synthesized and
+laid out once, and a second ``make final views`` printed ``Nothing to be
+done``. The three final DEFs are byte for byte those of the working build
+(``5b30fcc8``, ``42a47942`` and ``91f9707b`` by MD5). Before the stamp fix,
+``check-final`` inside a clean ``make signoff`` rebuilt every level a second
+time, because the floorplan's stamp had summed a netlist that did not exist
+yet when make read the makefile.
+
+Not run: ``make signoff`` from a clean checkout, and the ``--release`` runs,
+because the top stays open and no release can be declared from it.
