@@ -292,8 +292,10 @@ Figure                              Release 1.0         1.1 candidate
 Lane mean clock arrival, SS and FF  198 ps, 130 ps      206.0 ps, 133.9 ps
 Block mean ``clk`` arrival, SS, FF  699.0 ps, 458.2 ps  779.4 ps, 505.2 ps
 Skew across the hierarchy, SS, FF   54.1 ps, 45.8 ps    45.4 ps, 33.2 ps
-Port registers from the mean        7.3 ps              11.4 ps (flat)
+Port registers from the mean        7.3 ps              11.1 ps
 Lane static drop                    0.47%               0.55%
+Top static drop (VDD)               0.78%               0.68%
+Block power, workload at SS         156.2 mW            131.7 mW
 Scan chains                         as above            unchanged, same order
 =================================== =================== ======================
 

@@ -93,7 +93,7 @@ Each row is one step, judged on the routed layout in an own ``--out`` folder
      - +24.4, +8.7
      - registers 1.774, clock 1.481, spine repeaters 1.505, hold cells 0.558
    * - Attempt 1: inferred gates and the dispatcher's spare register behind
-       32 wrapper gates of 12 bits, RVT swap
+       32 wrapper gates of 12 bits, RVT swap keeping 20 ps
      - top
      - 6.610
      - met in the flow; port registers up to +72.8 ps from the mean (flat)
@@ -101,6 +101,7 @@ Each row is one step, judged on the routed layout in an own ``--out`` folder
        trunk leaves gated branches unbalanced, and hold cells on the input
        paths rose from 0.558 to 1.151 mW; not taken
    * - Attempt 2: no gates, hold mended with delay cells alone, RVT swap
+       keeping 20 ps
      - top
      - 6.086
      - +2.6, +8.9; flat -18.3
@@ -131,7 +132,7 @@ The lane meets its goal with 1.3 mW to spare. Sequential power fell from
 now draw a few percent of their former register power. The tree itself
 shrank less (2.90 to 2.51 mW), because every gated flop is still a sink of
 the tree behind its gate. The RVT swap moved 27,578 of the lane's 41,650
-timed cells and took leakage from 1.43 to 1.16 mW, SRAMs included.
+candidate cells and took leakage from 1.43 to 1.16 mW, SRAMs included.
 
 The top misses its goal. Of its 6.7 mW, the dispatcher's head register and
 the spine repeaters that it drives take about 2.6 mW, and both follow the
