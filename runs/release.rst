@@ -140,3 +140,8 @@ yet when make read the makefile.
 
 Not run: ``make signoff`` from a clean checkout, and the ``--release`` runs,
 because the top stays open and no release can be declared from it.
+
+The landing checks (``bash .ci/run`` with an empty ``HOME``) passed on a
+clean checkout of commit 1ebde9e: 18 of 18 steps in about 39 minutes, with
+``make flat-timing`` reporting its listed miss. The checkout's final DEFs
+equal the candidate's byte for byte.
