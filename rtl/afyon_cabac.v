@@ -81,6 +81,7 @@ module afyon_cabac (
     cabac_dispatch u_dispatch (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .test_enable (scan_en),
         .cand_valid  (cand_valid),
         .cand_data   (cand_data),
         .cand_ready  (cand_ready),

@@ -1,9 +1,12 @@
 // Candidate dispatcher
 `default_nettype none
 
-module cabac_dispatch (
+module cabac_dispatch #(
+    parameter GATE_BITS = 16
+) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
 
     input  wire         cand_valid,
     input  wire [383:0] cand_data,
@@ -36,6 +39,8 @@ module cabac_dispatch (
     wire       head_leaves;
     wire       take;
     wire       spare_valid_next;
+    wire       head_load;
+    wire       spare_load;
     wire [7:0] sent;
 
     integer lane;
@@ -74,14 +79,41 @@ module cabac_dispatch (
         end
     end
 
-    always @(posedge clk) begin
-        if (~head_valid | head_leaves) begin
-            head_data <= spare_valid ? spare_data : cand_data;
+    // Load each data register only with a beat that it keeps
+    // The spine roots follow the head register, so an idle head that kept
+    // loading the port's data would also toggle both spines.
+    assign head_load = (~head_valid | head_leaves) & (spare_valid | take);
+    assign spare_load = take & head_valid & ~head_leaves;
+
+    genvar group;
+    generate
+        for (group = 0; group < 384 / GATE_BITS; group = group + 1) begin : g_data
+            wire head_clk;
+            wire spare_clk;
+
+            cabac_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (head_load),
+                .test_enable (test_enable),
+                .gated_clk   (head_clk)
+            );
+
+            cabac_clock_gate u_spare_gate (
+                .clk         (clk),
+                .enable      (spare_load),
+                .test_enable (test_enable),
+                .gated_clk   (spare_clk)
+            );
+
+            always @(posedge head_clk) begin
+                head_data[GATE_BITS*group +: GATE_BITS] <= spare_valid ? spare_data[GATE_BITS*group +: GATE_BITS] : cand_data[GATE_BITS*group +: GATE_BITS];
+            end
+
+            always @(posedge spare_clk) begin
+                spare_data[GATE_BITS*group +: GATE_BITS] <= cand_data[GATE_BITS*group +: GATE_BITS];
+            end
         end
-        if (take & head_valid & ~head_leaves) begin
-            spare_data <= cand_data;
-        end
-    end
+    endgenerate
 
     // Count credits per lane
     assign sent = send ? 8'd1 << head_lane : 8'd0;
