@@ -41,9 +41,9 @@ set_dont_use {
 }
 
 # Gate the clocks of the lane's registers that already have an enable
-# The top takes no gates: its tree is built net by net from the trunk, which
-# leaves a gated branch unbalanced, and its gated port registers came up to
-# 73 ps after the mean clock arrival, against 47.6 ps allowed.
+# The top infers none. Its dispatcher gates its two data registers in its
+# own RTL, and the largest enabled group left, the collector's output stage,
+# drives res_data in every cycle.
 # ICGx2 is freed from the bar above for this use only, so the mapper can't
 # pick it for anything else. A gate draws about what one free-running flop
 # draws, and a gated flop about a twentieth of it, so a group pays from two
