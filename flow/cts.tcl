@@ -47,9 +47,11 @@ set_dont_use $hold_cells
 buffer_ports
 detailed_placement
 
-# Estimate clock wires on M4 and M5
-# The platform's clock value is about 2.5 times the resistance of M5.
-set_wire_rc -clock -layers {M4 M5}
+# Estimate clock wires on the layers that the router gives them
+# The platform's clock value is about 2.5 times the resistance of M5, and
+# the top routes its clock nets on M6 and M7, with 60% of M5's resistance.
+set estimate_clock_layers [expr {$level eq "cabac_lane" ? {M4 M5} : {M6 M7}}]
+set_wire_rc -clock -layers $estimate_clock_layers
 estimate_parasitics -placement
 
 if {$level eq "cabac_lane"} {
@@ -99,6 +101,16 @@ if {$level eq "cabac_lane"} {
     # The tree builder reads each lane's insertion delay from its timing view.
     clock_tree_synthesis -clk_nets [list $net clk_reg] -root_buf $clock_root_buffer \
         -buf_list $clock_buffers {*}[clock_tree_bounds $clock_max_skew]
+
+    # Keep the trunk as built
+    # Repair on the global routes took its 150 um nets for long wires and
+    # buffered four of them with LVT cells, which added about 35 ps each at
+    # SS to the clock of every register. Each insertion above renames the net
+    # ahead of it, so the nets are read from the buffers once the tree stands.
+    set trunk_nets [lmap buffer $trunk {[[$buffer findITerm Y] getNet] getName}]
+    set_dont_touch [get_nets $trunk_nets]
+    set_dont_touch [get_cells [lmap buffer $trunk {$buffer getName}]]
+    puts "clk trunk held: [join $trunk_nets { }]"
 }
 
 # Report the tree before repair

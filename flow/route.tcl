@@ -43,7 +43,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -clock -layers [expr {$level eq "cabac_lane" ? {M4 M5} : {M6 M7}}]
 set_dont_use $dont_use_cells
 set_dont_use $hold_cells
 
