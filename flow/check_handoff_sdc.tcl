@@ -124,6 +124,28 @@ foreach project $project_slacks handoff $handoff_slacks {
         set largest [expr {min($largest, $difference)}]
     }
 }
+# Find negative slack under the hand-off constraints
+# The chip times the block with this file, so a path that meets the
+# project's constraints only by its common path credit fails here too.
+set negative {}
+set worst inf
+foreach handoff $handoff_slacks {
+    lassign $handoff name bound handoff_slack
+    if {![string is double -strict $handoff_slack] || abs($handoff_slack) > 1e30} {
+        continue
+    }
+    if {$handoff_slack < $worst} {
+        set worst $handoff_slack
+    }
+    if {$handoff_slack < 0.0} {
+        lappend negative "$name $bound $handoff_slack"
+    }
+}
+foreach line [lrange $negative 0 9] {
+    puts "negative here: $line"
+}
+puts "worst hand-off slack: $worst ps, [llength $negative] negative"
+
 set handle [open $stem.lower w]
 puts $handle "# port bound project_slack handoff_slack difference (ps)"
 puts $handle [join $lower "\n"]
@@ -134,8 +156,8 @@ foreach line [lrange $lower 0 9] {
 puts [format "slacks: %d figures, %d above the project's by over %.2f ps, %d lower (down to %.4f ps, listed in %s)" \
     [llength $project_slacks] $slack_misses $tolerance [llength $lower] $largest $stem.lower]
 
-if {$object_misses || $slack_misses} {
+if {$object_misses || $slack_misses || [llength $negative]} {
     puts "FAIL hand-off constraints $level $mode $corner"
     exit 1
 }
-puts "PASS hand-off constraints $level $mode $corner: same objects as constraints/$level.$mode.sdc, no slack above its"
+puts "PASS hand-off constraints $level $mode $corner: same objects as constraints/$level.$mode.sdc, no slack above its, none negative"
