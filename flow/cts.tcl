@@ -128,13 +128,24 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_with_wires
 
 # Repair slew and load, then setup and hold
 repair_design
 repair_timing -setup {*}$setup_options
-unset_dont_use $hold_cells
-repair_timing -hold -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+
+# Mend hold at the lane only
+# The top's input paths take their hold need from 10% of the tree's
+# insertion delay at FF, because the outside register shares none of the
+# tree. Here the estimate prices the trunk's nets as signal wires and puts
+# its end at 438 ps at SS, against 231 ps routed, and hold repair at this
+# step left the candidate inputs 28 ps of hold slack at FF once routed. The
+# top mends hold on the global routes instead.
+if {$level eq "cabac_lane"} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -max_buffer_percent $hold_buffer_percent
+    set_dont_use $hold_cells
+}
 
 # Legalize
 detailed_placement

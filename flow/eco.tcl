@@ -23,6 +23,13 @@ set hold_rounds [llength $hold_cells]
 # ps in sign-off on the lane's worst scan link).
 set hold_margin 2.0
 
+# The top aims 7 ps past zero, as its routing step does, to cover the
+# refit's shorter south nets (1.8 ps at FF) and the 5.8 ps by which the
+# flow's extraction read hold better than sign-off at the top.
+if {$level eq "afyon_cabac"} {
+    set hold_margin 7.0
+}
+
 # Leave an endpoint alone unless a delay cell fits into its setup slack at
 # the slow corner, where the longest HB cell takes about 60 ps at a light load.
 set setup_room 100.0
@@ -79,6 +86,7 @@ if {$parasitics_dir ne ""} {
     extract_for_timing $platform_dir/rcx_patterns.rules
     puts "eco: parasitics from the flow's own extraction"
 }
+read_constraints_with_wires
 
 # Report the starting point
 puts "eco: before"

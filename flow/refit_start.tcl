@@ -43,6 +43,7 @@ set bottom [expr {round($die_bottom * $micron)}]
 
 # Report the base's timing, for comparison
 extract_for_timing $platform_dir/rcx_patterns.rules
+read_constraints_with_wires
 puts "refit: base"
 report_worst_slack -max
 report_worst_slack -min

@@ -15,6 +15,14 @@ set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
+# Hold margin at the top, in ps
+# The flow's extraction read hold up to 5.8 ps better than sign-off on the
+# same layout, at the candidate inputs, and the refit's south inputs arrive
+# about 1.8 ps earlier at FF on their shorter nets. The ECO after the
+# threshold swap cannot pad the input paths, whose setup room lies under its
+# limit, so they get their margin here.
+set top_hold_margin 7.0
+
 # Fill, decaps first
 # Each gap takes fill of its neighbours' threshold voltage, so every flavour
 # is listed.
@@ -54,12 +62,17 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+read_constraints_with_wires
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup {*}$setup_options
 unset_dont_use $hold_cells
-repair_timing -hold -max_buffer_percent $hold_buffer_percent
+if {$level eq "cabac_lane"} {
+    repair_timing -hold -max_buffer_percent $hold_buffer_percent
+} else {
+    repair_timing -hold -hold_margin $top_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 set_dont_use $hold_cells
 detailed_placement
 check_placement
@@ -89,6 +102,7 @@ write_def $out_dir/route.def
 
 # Report routed timing from extracted wires
 extract_for_timing $platform_dir/rcx_patterns.rules
+read_constraints_with_wires
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -9,12 +9,15 @@ file mkdir $out_dir
 
 # Setup slack that every swapped cell must keep at the slow corner
 # The flow's extraction read the lane's setup 4.1 ps better than sign-off on
-# the same layout (release 1.0), so 20 ps leaves the lane positive. Flat
-# timing reads the top's input paths later by the distance of the top's
-# registers from the mean arrival of all registers (24.6 ps once the lane's
-# registers came later than its timing view tells) plus the 14.4 ps seen in
-# release 1.0, so the top keeps 40 ps.
-set setup_margin [expr {$level eq "cabac_lane" ? 20.0 : 40.0}]
+# the same layout (release 1.0), so 20 ps leaves the lane positive. At the
+# top it read up to 41.0 ps better than sign-off, on paths from the lanes'
+# timing views and on scan links, so the top keeps 51 ps, which leaves
+# sign-off 10 ps. Its output ports lose their common path credit in flat
+# timing and under the hand-off constraints, where the reference register is
+# no longer one of the top's own (39.4 ps at scan_out[8]), so the cells that
+# drive outputs keep that much more.
+set setup_margin [expr {$level eq "cabac_lane" ? 20.0 : 51.0}]
+set output_margin [expr {$level eq "cabac_lane" ? 0.0 : 39.4}]
 
 # One step up in threshold for each flavour
 array set slower {L R SL L}
@@ -42,6 +45,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_for_timing $platform_dir/rcx_patterns.rules
+read_constraints_with_wires
 puts "vt: before, worst setup slack [format %.2f [worst_slack -max]] ps"
 
 # Find the clock network from every clock pin back to the ports
@@ -99,6 +103,23 @@ foreach inst [$block getInsts] {
 }
 puts "vt: [llength $candidates] candidate cells"
 
+# Find the cells that drive outputs
+set output_cells [dict create]
+if {$output_margin > 0.0} {
+    foreach cell [get_fanin -to [all_outputs] -only_cells -flat] {
+        dict set output_cells [get_full_name $cell] 1
+    }
+}
+puts "vt: [dict size $output_cells] cells drive outputs and keep [expr {$setup_margin + $output_margin}] ps"
+
+# Slack that a cell must keep
+proc cell_margin {inst} {
+    if {[dict exists $::output_cells [$inst getName]]} {
+        return [expr {$::setup_margin + $::output_margin}]
+    }
+    return $::setup_margin
+}
+
 # Worst setup slack over the pins of a cell
 # A cell that no timed path passes, such as a buffer of scan_en, which is held
 # by case analysis, reads 1e9 and keeps its threshold: sign-off still checks
@@ -129,7 +150,13 @@ proc change_flavour {inst steps} {
 # every path that fell below the margin, this tier's before earlier ones,
 # until none is left. Slacks are read for all cells before a change, so that
 # the timer updates once a round. A cell that was undone is not tried again.
-set tiers [list 300.0 150.0 80.0 40.0 $setup_margin]
+set tiers {}
+foreach tier {300.0 150.0 80.0 40.0} {
+    if {$tier > $setup_margin} {
+        lappend tiers $tier
+    }
+}
+lappend tiers $setup_margin
 set swapped [dict create]
 set undone [dict create]
 foreach tier $tiers {
@@ -140,7 +167,7 @@ foreach tier $tiers {
             continue
         }
         set slack [cell_slack $inst]
-        if {$slack >= $tier && $slack < 1e9} {
+        if {$slack >= $tier && $slack >= [cell_margin $inst] && $slack < 1e9} {
             lappend trial $inst
         }
     }
@@ -156,7 +183,7 @@ foreach tier $tiers {
         set below {}
         set below_trial {}
         dict for {name inst} $swapped {
-            if {[cell_slack $inst] < $setup_margin} {
+            if {[cell_slack $inst] < [cell_margin $inst]} {
                 lappend below $inst
                 if {[dict exists $trial_names $name]} {
                     lappend below_trial $inst

@@ -131,3 +131,15 @@ set scan_clock_order {clk clk_reg}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_no_tail_pattern {*stage1*}
 set scan_order_file flow/scan/afyon_cabac.chains
+
+# Constraints read again once the wires are known
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before any parasitics,
+# they picked a register that sign-off, reading them after its extraction,
+# does not pick, so the flow's hold need and setup room on the input and
+# output paths differed from sign-off's. Each step calls this once its
+# parasitics stand.
+proc read_constraints_with_wires {} {
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+}

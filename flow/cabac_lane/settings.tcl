@@ -119,3 +119,10 @@ set scan_clock_order {clk}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_no_tail_pattern {*stage1*}
 set scan_order_file flow/scan/cabac_lane.chains
+
+# Constraints read again once the wires are known
+# The lane keeps the step order that it was signed off with, in which each
+# step reads its constraints before its parasitics, so this does nothing
+# here. The top's settings read them again.
+proc read_constraints_with_wires {} {
+}
