@@ -197,10 +197,15 @@ it.
      - serious
      - No lane RTL change. Synthesis gates the enables that the RTL already
        has. RTL enables only at the top, with ``--only mutants`` after each
-       edit, and none whose new logic the testbench cannot catch.
-     - sign-off ``mutants`` on both levels; ``runs/power.rst`` (the top's
-       spare-register gates drew 18 of 20 control mutants caught, and were
-       later dropped for clock balance)
+       edit. The rule that also barred an enable whose new logic the
+       testbench cannot catch was replaced in the second plan for the top:
+       sign-off's mutant check replaces a mutant that a proof shows changes
+       no output, which covers a power-saving enable whose extra loads
+       nothing uses, and a survivor is recorded while the bars hold with the
+       default draw.
+     - sign-off ``mutants`` on both levels; ``runs/mutants.rst`` (the top's
+       run right after the dispatcher's enables: 30 of 30 and 18 of 20
+       control caught, no survivor on the new enables)
    * - P3
      - LVT cells or fewer buffers in the lane's tree raise its insertion
        delay. The chip balances to the block's mean arrival, and the top's
@@ -231,3 +236,69 @@ it.
        full-load window is recorded beside it for 1.0 and 1.1, through
        configurations that no verdict uses.
      - ``signoff/*.fullload.toml``; ``runs/power.rst``; README
+
+Release 1.1, second plan: the top
+---------------------------------
+
+The candidate of the first plan missed the top's power goal and flat setup.
+The second plan for the top (the dispatcher's enables, a clock tree designed
+with its gates, the lane's clock view, input hold and the threshold swap's
+margin) was read by one reviewer against the requirements, the plan and the
+candidate's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the plan
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - The plan blamed the block's move of clock arrival (+80.4 ps at SS,
+       +47.0 ps at FF) on the lane's timing view. A short view can only move
+       the lanes against the top's registers, which would have put the
+       port registers about 72 ps from the mean and raised flat skew, yet
+       they sat 11.1 ps from it with 45.4 ps of skew. The 72.4 ps lie on
+       the path that both share.
+     - serious
+     - The candidate's tree was compared with release 1.0's before a new
+       one was built. The route step's repair had buffered the trunk
+       (+32.2 ps) and the tree builder had built three more levels below
+       it (+52.2 ps). The trunk is now held against repair, and the
+       view's insertion delay was measured to be that of its registers.
+     - tree comparison in ``runs/power.rst``; ``make flat-timing``
+   * - Q2
+     - The hand-off constraints read up to 42.0 ps less setup than the
+       project's at the top's outputs. A path swapped down to 10 ps in
+       sign-off reads about -32 ps in the file that the chip times the block
+       with, and the views check failed only on a file more optimistic than
+       the project's.
+     - serious
+     - The swap keeps 51 ps at the top and 39.4 ps more on cells that drive
+       outputs, and the views check fails on any negative slack under the
+       hand-off constraints.
+     - ``make views``, seen failing once on a bad input
+       (``runs/own_checks.rst``); worst hand-off slack in
+       ``runs/power.rst``
+   * - Q3
+     - Attempt 1 gated the spare register under the old tree and put gated
+       port registers 72.8 ps from the mean arrival. The dispatcher's gates
+       judged on their own layout before the new tree would fail the same
+       way and be dropped again.
+     - serious
+     - The mutant run followed the RTL edit at once, and the gates' timing
+       and power were judged with the new tree on one routed layout.
+     - ``runs/power.rst``, row for the dispatcher's gates with the held
+       trunk
+   * - Q4
+     - The refit moves the south pins 8.64 um up, so ``cmt_valid``,
+       ``cmt_data`` and ``res_ready`` arrive about 1.8 ps earlier at FF. A
+       base repaired to exactly its hold need reads about -2 ps on them in
+       the refit.
+     - moderate
+     - Hold is repaired 7 ps past the need at the top, covering the 1.8 ps
+       and the 5.8 ps by which the flow read hold better than sign-off.
+     - the refit's whole sign-off run, hold at FF in both modes
+

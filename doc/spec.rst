@@ -69,6 +69,16 @@ to 3 goes west, one for lanes 4 to 7 east. A beat whose lane has no credit
 holds the port. Each lane returns a credit pulse when a beat leaves its input
 queue.
 
+The skid buffer's two data registers load only with a beat that they keep.
+The head register loads when it is empty or its beat leaves, and either the
+spare register holds a beat or the port delivers one (``cand_valid`` and
+``cand_ready`` both high); it then takes the spare's beat if there is one,
+else the port's. The spare register loads when the port delivers a beat that
+the head register cannot take. Each data register sits behind 24 clock
+gates of 16 bits, whose test enable is ``scan_en``. While the head register
+is empty, the spine roots hold its last beat, which no lane takes because
+the valid bits are low.
+
 The collector (``u_collect``) merges the return spines of lanes 3 and 4 round
 robin into a two-entry output stage. ``res_ready`` drives that stage's load
 enable directly, so a result moves on in the cycle it is taken.
@@ -368,10 +378,15 @@ Clock plan
 
 ``clk`` enters on the west edge and runs on an M6 and M7 trunk to the centre
 of the die, where a balanced tree serves the eight lane clock pins (middle of
-each lane's north edge) and the top's own registers. Port budgets count from
-the mean clock arrival at the registers, so the insertion delay does not eat
-them, but the port registers must sit within 5% of the period (48 ps) of that
-mean. Skew across the hierarchy, top and lane registers together, is at most
+each lane's north edge) and the top's own registers. The trunk is six SLVT
+buffers about 150 um apart, which later repair must leave as they are. Port
+budgets count from the mean clock arrival at the registers, so the insertion
+delay does not eat them, but the port registers must sit within 5% of the
+period (48 ps) of that mean. The reference register of an input's budget
+shares no clock path with the capturing one in the timer, so 5% OCV each way
+on the whole insertion delay goes into every input's hold need at FF and
+its setup at SS. A shorter tree is therefore worth margin at the ports.
+Skew across the hierarchy, top and lane registers together, is at most
 120 ps. ``clk_reg`` has its own small tree in the west margin.
 
 Power grid
@@ -392,13 +407,15 @@ Clock gating and threshold voltage
 
 Besides the RTL's own gates, synthesis gates the clock of every lane register
 group of four bits or more whose RTL already has an enable (2,495 bits behind
-200 ICGs), and the flow ties each gate's test enable to ``scan_en``. The top
-takes no such gates, because its tree is built net by net from the trunk and
-leaves a gated branch unbalanced. After routing, cells with setup room at SS
-move from LVT to RVT and from SLVT to LVT, in tiers of slack, keeping 20 ps in
-the lane and 40 ps at the top. Clock-network cells and cells that no timed
-path passes keep their threshold. The hold ECO follows and aims at 2 ps. The
-reasons and figures are in ``runs/power.rst``.
+200 ICGs), and the flow ties each gate's test enable to ``scan_en``. At the
+top, the dispatcher's 48 gates are the RTL's own, and the tree builder
+balances the registers behind them against the rest of the tree. After
+routing, cells with setup room at SS move from LVT to RVT and from SLVT to
+LVT, in tiers of slack, keeping 20 ps in the lane, 51 ps at the top and
+90.4 ps on the top's cells that drive outputs. Clock-network cells and cells
+that no timed path passes keep their threshold. The hold ECO follows and
+aims at 2 ps in the lane and 7 ps at the top. The reasons and figures are in
+``runs/power.rst``.
 
 Scan
 ~~~~

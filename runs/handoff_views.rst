@@ -94,3 +94,18 @@ file, and failed each time:
   project's constraints, inf here``;
 * the procedure file sourced at the top of the file: ``... defines
   at_mean_arrival, so it still needs the project's procedures``.
+
+Negative slack under the hand-off constraints (release 1.1)
+-------------------------------------------------------------
+
+A path that meets the project's constraints only by its common path credit
+can go negative in the file that the chip times the block with, and the
+check failed only on a file more optimistic than the project's. It now also
+fails on any negative slack under the hand-off constraints and prints the
+worst. It was run once on a copy of the top's function-mode SS file of the
+layout of run 23, with the ``scan_out`` budget raised by
+20 ps (``-241.0705`` to ``-221.0705``), and failed with exit code 1::
+
+    negative here: scan_out[8] max -13.4578
+    worst hand-off slack: -13.4578 ps, 5 negative
+    FAIL hand-off constraints afyon_cabac func SS

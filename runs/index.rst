@@ -335,6 +335,39 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - --
      - `power <power.rst>`_, `release <release.rst>`_
+   * - 23
+     - 265ed33
+     - ``afyon_cabac``
+     - routed; the dispatcher's data registers behind 48 gates, trunk held against repair; ``--only power,slack``
+     - +20.95
+     - 0
+     - +8.74
+     - 0
+     - 0
+     - --
+     - `power <power.rst>`_
+   * - 24
+     - (not committed alone)
+     - ``afyon_cabac``
+     - routed; hold on the global routes aiming 7 ps, threshold swap keeping 51 ps and 90.4 ps at outputs; ``--only power,slack``
+     - +45.94
+     - 0
+     - +9.06
+     - 0
+     - 0
+     - --
+     - `power <power.rst>`_
+   * - 25
+     - ce6fa14
+     - ``afyon_cabac``, base and refit
+     - routed; constraints read again once parasitics stand; ``--only power,slack``, then whole runs with ``--record``
+     - +41.13
+     - 0
+     - +7.33
+     - 0
+     - 0
+     - 135,409
+     - `power <power.rst>`_, `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final

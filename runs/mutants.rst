@@ -44,3 +44,26 @@ Survivors left, and why no test catches them:
 Note that the bench's ``instance`` setting only picks the lane whose activity
 gives power. The mutated lane module replaces all eight lanes in the lane's
 mutant check.
+
+Dispatcher enables (release 1.1)
+--------------------------------
+
+The dispatcher's head register now loads only with a beat that it keeps,
+and both of its data registers sit behind the clock-gate wrapper. The top's
+mutant check ran right after that edit, with the default draw
+(``--only lock,design,bench,mutants,coverage`` on commit c029353's RTL):
+
+========= ================= ============ ===========
+Level     Draw              Release 1.0  After edit
+========= ================= ============ ===========
+top       all modules       30 of 30     30 of 30
+top       control           17 of 20     18 of 20
+========= ================= ============ ===========
+
+One control mutant fell on the new enables (``take & head_valid`` stuck at
+1 in ``spare_load``) and was caught by the ``lanes`` run. No mutant was drawn
+on ``head_load``, so the check said nothing about a survivor there. The two
+survivors are in lane logic (``~cmt_match`` stuck at 1 in
+``u_lane3.u_spine.cmt_pass`` and ``~move_late`` stuck at 0 in
+``u_lane4.u_fork.copies_free``), and two control mutants were set aside by
+rule as RAM-pin-only changes. Coverage passed in the same run.

@@ -51,9 +51,9 @@ Top group                      Flops  Load, mean %  Reg. mW   Clock
 ``u_collect.spare_data``          96          0.00     0.106  0.091
 =============================  =====  ============  ========  =====
 
-The head register's enable cannot be narrowed to valid beats: a mutant that
-sticks the narrower term at 1 changes nothing that the locked testbench can
-see, so that edit is not taken.
+The first plan did not narrow the head register's enable, because a mutant
+that sticks the narrower term at 1 changes nothing that the locked
+testbench can see. The second plan for the top took that edit (see below).
 
 Steps
 -----
@@ -151,12 +151,151 @@ Clock arrival
 
 The lane's mean clock arrival moved from 198 to 206.0 ps at SS and from 130
 to 133.9 ps at FF, within the 10 ps tolerance of the plan (the flat setup
-margin of release 1.0). The lane's timing view now counts its 336 clock
-gates as clock sinks 131 ps before its last register, so the top's tree
-builder reads a shorter insertion delay than the registers see. The top's
-tree was rebuilt after each lane change, and the block's mean arrival moved
-from 699.0 to 779.4 ps at SS (``doc/integration.rst``). Flat timing then
-misses setup by 0.26 ps on one input path (``signoff/pending``).
+margin of release 1.0). The candidate's block mean arrival moved from 699.0
+to 779.4 ps at SS, and flat timing missed setup by 0.26 ps on one input
+path. The record of the candidate blamed the lane's timing view for the
+move. That was wrong, and the second plan below finds the cause.
+
+Second plan for the top
+-----------------------
+
+Where the clock arrival went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's final top layout (run 18, its release checkout) and the
+candidate's were timed from their own extraction at each corner, and the
+clock path to every lane pin and top register was walked back to the
+port (late arrival, in ps):
+
+==============================  =======  =========  =======  =========
+Point                           1.0, SS  Cand., SS  1.0, FF  Cand., FF
+==============================  =======  =========  =======  =========
+Trunk end (``clk_trunk_5``)       342.8      375.0    211.8      228.2
+Lane ``clk`` pins, mean           540.2      624.5    353.1      402.1
+``u_dispatch.head_data``, mean    742.2      835.6    479.5      541.9
+``u_collect.out_data``, mean      737.8      824.5    484.6      532.4
+==============================  =======  =========  =======  =========
+
+Both layouts have the same six SLVT trunk buffers, but the router step's
+repair took the trunk's 150 um nets for long wires and put LVT buffers into
+them: four in release 1.0 and five in the candidate, about 35 ps each at SS,
+which is 32.2 ps at the trunk's end. Below the trunk, the tree builder made
+112 leaf clusters of at most 17 registers in the candidate, against 99 of at
+most 21 in release 1.0, and three more levels (path depth 9 to 17 against 6
+to 14; 208 SLVT tree buffers against 169), which is another 52.2 ps to the
+lane pins. The lanes and the top's registers share both, so the skew did not
+grow. The lane's own 8.0 ps comes on top.
+
+The lane's timing view was measured at the same time. Its clock insertion
+at SS with zero input slew is 166.9 ps early and 212.3 ps late. Its
+registers' earliest arrival is 164.9 ps and its clock gates' earliest is
+66.5 ps, so the view takes its insertion from the registers, as wanted, and
+the lane view needed no change. The record of the candidate had that wrong.
+
+The top's tree now keeps its trunk as built. After the tree is built the
+flow marks the trunk's nets and buffers don't-touch, so later repair leaves
+them alone, and it estimates the top's clock wires on M6 and M7, where they
+are routed. The trunk's end came to 229.8 ps at SS and 171.0 ps at FF, and
+the lane pins to 470.7 and 335.7 ps. The builder balanced the gated
+registers against the rest: the dispatcher's 48 gates sit 20 to 22 ps ahead
+of their registers, and ``head_data`` and ``spare_data`` land within 20 ps
+of the other top registers.
+
+From the trunk, the tree to the lane pins and the lane's own 206.0 ps, the
+block's mean arrival should be about (229.8 + 240.9) / 1.05 + 206.0 =
+654 ps at SS, the late figures taken back to nominal. Flat timing measured
+634.9 ps, because the lanes' registers sit about 187 ps behind the lane pin
+in place, against 206.0 ps in the lane's own run, whose ``clk`` port has a
+BUFx2 driving cell. Against release 1.0 (699.0 ps SS, 458.2 ps FF) the block
+is now 64.1 ps earlier at SS and 15.8 ps earlier at FF (442.4 ps), an
+interface change that ``doc/integration.rst`` states.
+
+Input hold and the threshold swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's budget counts from a register near the mean arrival, and the
+timer gives that reference register no common-path credit with the
+capturing one. The outside register therefore shares none of the tree, and
+an input's hold need at FF is about 10% of the insertion delay (5% OCV each
+way on about 445 ps), plus the 8 ps uncertainty, the capturing register's
+distance from the reference and the flop's hold time of about 5 ps. The need
+below is the data delay that hold asks for from the port, read on run 25's
+layout at FF, beside sign-off's hold at FF and setup at SS (ps):
+
+==============  ======  =================  =============  ==============
+Inputs          Budget  Need at FF (flow)  Hold at FF     Setup at SS
+==============  ======  =================  =============  ==============
+``cand_valid``  430     36.1               +24.8          +67.6
+``cand_data``   430     81.0               +8.9           +51.2
+``cmt_valid``   500     64.2               +30.3          +44.4
+``cmt_data``    500     64.4               +42.7 (flow)   +41.1
+``res_ready``   380     51.9               +48.0          +54.0
+``scan_in``     381     9.8                +22.1          +102.3
+==============  ======  =================  =============  ==============
+
+The repair aims 7 ps past the need: 1.8 ps for the refit's shorter south
+nets and 5.8 ps, the most by which the flow's extraction read hold better
+than sign-off on the same layout (400 endpoints compared). The clock tree
+step no longer mends hold at the top, because its estimate prices the
+trunk's nets as signal wires and puts the trunk's end at 438 ps at SS; in
+run 23 that repair had left the candidate inputs 28 ps of hold slack. The
+commit inputs still carry more than their need (+42.7 ps at FF in the
+flow), because their delay cells sit in front of the ``u_commit.data_q``
+flops, whose D pins also end the ``cmt_valid`` paths.
+
+The swap's margin comes from the same comparison at SS on 300 endpoints.
+The flow read setup up to 41.0 ps better than sign-off, on paths from the
+lanes' timing views and on scan links, and 2.0 ps worse on average. The top
+therefore keeps 51 ps in the flow, 10 ps in sign-off. Its outputs lost 39.4
+ps of common-path credit in flat timing and 38.4 ps under the hand-off
+constraints at ``scan_out[8]``, where the reference register is a lane's or
+none, so the 924 cells that drive outputs keep 90.4 ps. Every top step now
+also reads its constraints again once its parasitics stand, so that the
+reference register is picked with wires as in sign-off.
+
+Steps of the second plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row is judged on the routed layout with ``--only power,slack`` in an
+own folder, ``make flat-timing`` and the hand-off check, after the lane's
+whole run in its default folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top logic mW
+     - Sign-off setup, hold (ps)
+     - Flat setup, hold (ps); hand-off
+   * - 23
+     - Head register loads only with a kept beat, both data registers behind
+       48 wrapper gates; trunk held against repair, clock wires estimated on
+       M6 and M7
+     - 3.905
+     - +20.95, +8.74
+     - +5.63 (``scan_out[8]``), +2.32; hand-off +6.54; block mean 636.4 ps
+       SS, 443.5 ps FF
+   * - 24
+     - Hold mended on the global routes aiming 7 ps; swap keeps 51 ps and
+       90.4 ps at outputs (not committed alone)
+     - 3.896
+     - +45.94, +9.06
+     - +12.36 (lanes; top +40.06), +2.32; hand-off +43.9
+   * - 25
+     - Constraints read again once parasitics stand
+     - 3.836
+     - +41.13, +7.33
+     - +12.36 (lanes; top +32.43), +2.32; hand-off +38.1 base, +40.4
+       refit; block mean 634.9 ps SS, 442.4 ps FF
+
+Run 23 already met the power goal: the head register's share of loading
+cycles fell from 48.03% to 5.74% (the bits that toggle), its register power
+from 0.735 to 0.187 mW and the spare register's from 0.438 to 0.096 mW. The
+spine repeaters that follow the head register fell from 1.362 to 0.428 mW,
+and the trunk's LVT buffers went with the held trunk. Its flat setup of
++5.63 ps and hand-off slack of +6.54 ps were short of the 10 ps asked for,
+which runs 24 and 25 mended with the swap's margins.
 
 Full load
 ---------
