@@ -385,6 +385,12 @@ and 98.6% at the top. None of runs 1 to 13 called for an RTL change. A later
 change needs a reason from a report, a review or a failing test, and is
 recorded here.
 
+Release 1.1 changed the RTL once, at commit c029353, for the power that the
+top's register group table showed (``power.rst``): the dispatcher's head
+register loads only with a beat that it keeps, and both of its data
+registers sit behind the clock-gate wrapper. The top's mutant check ran
+right after the edit (``mutants.rst``). The lane's RTL is unchanged.
+
 Release runs
 ------------
 

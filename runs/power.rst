@@ -134,17 +134,20 @@ shrank less (2.90 to 2.51 mW), because every gated flop is still a sink of
 the tree behind its gate. The RVT swap moved 27,578 of the lane's 41,650
 candidate cells and took leakage from 1.43 to 1.16 mW, SRAMs included.
 
-The top misses its goal. Of its 6.7 mW, the dispatcher's head register and
-the spine repeaters that it drives take about 2.6 mW, and both follow the
-candidate port's data in idle cycles. Gating the spare register and the
-collector's stages saves about 0.5 mW of register power, but the top's tree
-is built net by net from the hand-placed trunk, and the tree builder then
-balances each gate's input, not its flops: the gated port registers came up
-to 72.8 ps after the mean clock arrival, past the 47.6 ps allowed, and the
-input hold cells doubled. Hold mended with delay cells alone saved 0.7 mW of
-hold buffers but took the input paths' setup at SS. Connecting gates and
-lane pins to earlier tree nets by script did not converge in the time
-given. The candidate keeps release 1.0's top flow with the RVT swap.
+In the first plan the top missed its goal. Of its 6.7 mW, the dispatcher's
+head register and the spine repeaters that it drives take about 2.6 mW, and
+both follow the candidate port's data in idle cycles. Gating the spare
+register and the collector's stages saves about 0.5 mW of register power,
+but in attempt 1 the gated port registers came up to 72.8 ps after the mean
+clock arrival, past the 47.6 ps allowed, and the input hold cells doubled.
+The record then put this down to the tree builder balancing each gate's
+input rather than its flops. In the second plan the same builder balanced
+the dispatcher's gated registers within 20 ps of the others, so that
+explanation does not hold, and attempt 1's layout was not examined again.
+Hold mended with delay cells alone saved 0.7 mW of hold buffers but took the
+input paths' setup at SS. Connecting gates and lane pins to earlier tree
+nets by script did not converge in the time given. The candidate keeps
+release 1.0's top flow with the RVT swap.
 
 Clock arrival
 -------------
@@ -297,6 +300,21 @@ and the trunk's LVT buffers went with the held trunk. Its flat setup of
 +5.63 ps and hand-off slack of +6.54 ps were short of the 10 ps asked for,
 which runs 24 and 25 mended with the swap's margins.
 
+The block figures of runs 23 to 25 count each lane at the candidate's
+15.658 mW. The whole runs with ``--record`` on run 25's layout, the lane's
+first in its default folder, read the lane at 15.367 mW:
+
+::
+
+    SIGNOFF PASS cabac_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS afyon_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS afyon_cabac-refit: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with lane logic 5.426 mW, top logic 3.837 mW (refit 3.837 mW), block
+126.77 mW, top setup +41.1 ps (refit +43.5 ps) and hold +7.3 ps, static
+drop 0.64% on the top's VDD and 0.51% in the lane, and the port registers
+within 14.6 ps of the mean arrival.
+
 Full load
 ---------
 
@@ -307,19 +325,22 @@ counts each lane at its whole-run power in that configuration, so the
 block's full-load figure is the top's own logic in the window plus eight
 times the lane's window power.
 
-==========================  ===========  =============  ======
-Figure                      Release 1.0  1.1 candidate  Saving
-==========================  ===========  =============  ======
-Lane logic, whole run       8.751 mW     5.717 mW       35%
-Lane logic, full load       13.619 mW    10.581 mW      22%
-Lane, full load             23.674 mW    20.642 mW      13%
-Top logic, whole run        6.707 mW     6.384 mW       5%
-Top logic, full load        7.430 mW     7.113 mW       4%
-Block, whole run            156.2 mW     131.7 mW       16%
-Block, full load            196.8 mW     172.3 mW       12%
-==========================  ===========  =============  ======
+==========================  ===========  =============  ===========  ======
+Figure                      Release 1.0  1.1 candidate  Release 1.1  Saving
+==========================  ===========  =============  ===========  ======
+Lane logic, whole run       8.751 mW     5.717 mW       5.426 mW     38%
+Lane logic, full load       13.619 mW    10.581 mW      10.488 mW    23%
+Lane, full load             23.674 mW    20.642 mW      20.549 mW    13%
+Top logic, whole run        6.707 mW     6.384 mW       3.837 mW     43%
+Top logic, full load        7.430 mW     7.113 mW       5.869 mW     21%
+Block, whole run            156.2 mW     131.7 mW       126.8 mW     19%
+Block, full load            196.8 mW     172.3 mW       170.3 mW     13%
+==========================  ===========  =============  ===========  ======
 
-Release 1.0's window figures are from its release checkout (commit 484f3ca)
-and the candidate's from its layout, each with ``--only power`` in an own
-folder. The lane's window power comes from ``u_lane3`` alone, like its whole
-run, and no other lane's activity was checked.
+Release 1.0's window figures are from its release checkout (commit 484f3ca),
+the candidate's from its layout and release 1.1's from run 25's layout,
+each with ``--only power`` in an own folder. Release 1.1's lane has the
+candidate's layout, but its power fell from 15.658 to 15.367 mW on the
+whole run, because its spine inputs now follow the head register, which no
+longer loads in idle cycles. The lane's window power comes from ``u_lane3``
+alone, like its whole run, and no other lane's activity was checked.
