@@ -114,26 +114,27 @@ the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` in the release run, run 18).
+(``make flat-timing`` on release 1.1's layout, run 25).
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
 =========== ======== ====================== ====================== =============
-``clk``     SS       699.0 ps               673.7 to 727.8 ps      101,073
-``clk``     FF       458.2 ps               435.1 to 480.9 ps      101,073
-``clk_reg`` SS       177.7 ps               176.9 to 179.3 ps      65
-``clk_reg`` FF       122.8 ps               120.9 to 126.9 ps      65
+``clk``     SS       634.9 ps               591.9 to 658.2 ps      101,073
+``clk``     FF       442.4 ps               415.9 to 464.7 ps      101,073
+``clk_reg`` SS       156.8 ps               154.9 to 158.0 ps      65
+``clk_reg`` FF       112.1 ps               109.8 to 113.4 ps      65
 =========== ======== ====================== ====================== =============
 
-The block's own skew on ``clk``, lanes and top together, is 54.1 ps at SS
-and 45.8 ps at FF, within the 120 ps that the specification allows. The SRAMs'
-clock pins arrive within the same spread (677.4 to 715.6 ps at SS).
+The block's own skew on ``clk``, lanes and top together, is 66.3 ps at SS
+and 48.8 ps at FF, within the 120 ps that the specification allows.
+``u_lane2`` sits about 30 ps earlier than the other lanes. The SRAMs' clock
+pins arrive within the same spread (608.6 to 641.5 ps at SS).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin, so the insertion delay does not eat them. In return,
 your registers on the other side of each port must be clocked at that mean
 arrival: balance your tree so that the block's ``clk`` pin leads your
-registers by about 699 ps at SS and 458 ps at FF. Any difference between your
+registers by about 635 ps at SS and 442 ps at FF. Any difference between your
 registers and the block's mean comes out of the port budgets below. The
 block's port registers sit within 48 ps (5% of the period) of the mean.
 
@@ -209,28 +210,31 @@ every budget is a number against the clock at the port, for one corner:
 The header of each file names the register and its arrivals. Every other
 constraint is the project's, unchanged. ``make views`` reads each file back
 in a session without the procedure, and fails if a constraint there matches
-other objects than the project's, or if any port or the design gets more
-slack than with the project's constraints.
+other objects than the project's, if any port or the design gets more slack
+than with the project's constraints, or if any slack is negative.
 
 The slacks are the same within 0.01 ps except at ports whose registers share
 more of the clock tree with the standing register than the trunk. There the
 project's constraints take common-path credit deeper in the tree than one
-number can carry, and the hand-off slack is lower (run 17's layout, which
-the release run rebuilt unchanged):
+number can carry, and the hand-off slack is lower (function mode, run 25's
+layout):
 
 =============== =============================== =================================
 Level           Figures lower                   Largest difference
 =============== =============================== =================================
-``cabac_lane``  2 to 14 of 2,122                4.8 ps at SS, 4.6 at FF, 5.9 at TT
-``afyon_cabac`` 294 or 295 of 1,252, both       42.0 ps at SS, 27.7 at FF,
-                revisions                       32.8 at TT
+``cabac_lane``  14 to 294 of 2,122              10.8 ps at SS, 7.1 at FF, 8.5 at
+                                                TT
+``afyon_cabac`` 294 or 295 of 1,252, both       40.4 ps at SS, 27.0 at FF,
+                revisions                       22.7 at TT
 =============== =============================== =================================
 
 At the top these are outputs (``res_*``, ``cand_ready``, ``reg_*`` and
 ``scan_out``, the worst), and at FF and TT also the slack that the timer
-gives the ``clk`` pin itself. Every slack with the hand-off
-constraints is still positive (at least +21.5 ps setup at SS and +9.0 ps hold
-at FF at the top). The list of each is in ``handoff_check/`` of the views.
+gives the ``clk`` pin itself. The threshold swap kept the cells that drive
+outputs 39.4 ps above its margin for this reason. Every slack with the
+hand-off constraints is positive: at least +38.1 ps setup at SS (+40.4 ps in
+the refit) and +7.8 ps hold at FF at the top, and +12.4 ps and +2.3 ps in
+the lane. The list of each is in ``handoff_check/`` of the views.
 
 Resets
 ------
@@ -275,34 +279,34 @@ order of every chain is in ``flow/scan/afyon_cabac.chains`` and
 100 MHz with both clocks in phase. ``make scan-shift`` shifts a pattern
 through every chain of both revisions' final netlists.
 
-Release 1.1 candidate
----------------------
+Changes from release 1.0
+------------------------
 
-Release 1.0 is the released block, and every figure above is its own. A
-candidate for release 1.1, which recovers power, is built by the same
-scripts, but it is not released: the top's own logic misses its power goal,
-and flat timing misses setup by 0.26 ps (``signoff/pending``,
-``runs/power.rst``). If you evaluate the candidate, these are the figures
-that differ (whole sign-off runs and ``make flat-timing`` on the candidate's
-layout):
+Release 1.1 recovers power with every target of release 1.0 held. The lane's
+register enables are clock gates, the dispatcher's two data registers load
+only with a beat that they keep and sit behind clock gates, cells with setup
+room are RVT, and the top's clock trunk is no longer buffered by repair. The
+ports, registers and resets behave as in release 1.0. If you placed release
+1.0, these are the figures that differ (whole sign-off runs and ``make
+flat-timing`` on release 1.1's layout):
 
 =================================== =================== ======================
-Figure                              Release 1.0         1.1 candidate
+Figure                              Release 1.0         Release 1.1
 =================================== =================== ======================
 Lane mean clock arrival, SS and FF  198 ps, 130 ps      206.0 ps, 133.9 ps
-Block mean ``clk`` arrival, SS, FF  699.0 ps, 458.2 ps  779.4 ps, 505.2 ps
-Skew across the hierarchy, SS, FF   54.1 ps, 45.8 ps    45.4 ps, 33.2 ps
-Port registers from the mean        7.3 ps              11.1 ps
-Lane static drop                    0.47%               0.55%
-Top static drop (VDD)               0.78%               0.68%
-Block power, workload at SS         156.2 mW            131.7 mW
-Scan chains                         as above            unchanged, same order
+Block mean ``clk`` arrival, SS, FF  699.0 ps, 458.2 ps  634.9 ps, 442.4 ps
+Skew across the hierarchy, SS, FF   54.1 ps, 45.8 ps    66.3 ps, 48.8 ps
+Port registers from the mean        7.3 ps              14.6 ps
+Lane static drop                    0.47%               0.51%
+Top static drop (VDD, VSS)          0.78%, 0.73%        0.64%, 0.53%
+Block power, workload at SS         156.2 mW            126.8 mW
+Block power, full-load window       196.8 mW            170.3 mW
 =================================== =================== ======================
 
-The lane's mean arrival moved by 8.0 ps, within the 10 ps that the plan of
-release 1.1 allows. The block's mean arrival moved by 80 ps, because the
-top's tree was rebuilt for the lanes' clock gates, so balance your tree to
-the candidate's figure if you take it.
+The block's mean arrival moved 64.1 ps earlier at SS and 15.8 ps earlier at
+FF, so balance your tree to the new figures. The scan chains keep their
+lengths, and the top's share of each chain was stitched again in a new
+order (``flow/scan/afyon_cabac.chains``).
 
 Limitations
 -----------
