@@ -368,6 +368,28 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,409
      - `power <power.rst>`_, `release <release.rst>`_
+   * - 26
+     - 2c91a54
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.1, first try: clean checkout, ``make signoff`` passed every step; machine shut down during the ``--release`` runs, no verdict
+     - +41.1 (top), +22.1 (lane)
+     - 0
+     - +7.3 (top), +1.0 (lane)
+     - 0
+     - 0
+     - 135,409
+     - `release <release.rst>`_
+   * - 27
+     - 53944a8
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.1: clean checkout, ``make signoff`` and ``--release`` on each level and revision, all SIGNOFF PASS
+     - +41.1 (top), +22.1 (lane)
+     - 0
+     - +7.3 (top), +1.0 (lane)
+     - 0
+     - 0
+     - 135,409
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -398,6 +420,11 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
+
+Run 27 is the release run of release 1.1 (commit 53944a8, with the build
+inputs of 2c91a54), on the same plan, and its final DEFs equal run 25's
+byte for byte (``runs/release.rst``). Run 26 was the same on 2c91a54 and was
+cut off by a machine shutdown during its ``--release`` runs.
 
 Run 18 is the release run of release 1.0 (commit 484f3ca): ``make signoff``
 from a clean checkout and then ``--release`` runs of the lane, the base and

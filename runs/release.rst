@@ -1,5 +1,110 @@
-Release run (run 18)
-====================
+Release 1.1 run (run 27)
+========================
+
+Release 1.1 is commit 53944a8, whose build inputs are those of commit
+2c91a54 (the commits between them change records only). A clean checkout of
+it, with an empty build folder, ran ``make signoff`` and then the sign-off
+command with ``--release`` on each level and revision. It started at 08:25
+UTC. ``make signoff`` took 3,795 s (``THREADS=8``, the lane's sign-off on 14
+cores, the base's and the refit's side by side on 7 each), and the three
+``--release`` runs side by side (lane on 3 cores, base and refit on 6 each)
+took 3,146 s. The run ended at 10:21 UTC. No other run shared the machine.
+
+Run 26 was the same on commit 2c91a54. Its ``make signoff`` passed every
+step in 3,050 s, but the machine was shut down during its ``--release``
+runs, which left no verdict, so run 27 repeated the whole release run.
+
+Rebuild
+-------
+
+``make final views`` rebuilt both levels from synthesis to GDS, the refit
+and the views. The final DEFs of the lane, the base and the refit are byte
+for byte those of run 25 in the working build and of run 26 (``5b30fcc8``, ``d3ac571e``
+and ``13eac44f`` by MD5), so the whole runs recorded on run 25 stand for
+this layout. The 18 hand-off constraints files passed their check, with no
+negative slack, and the pin comparison passed::
+
+    PASS  pins: north, west and east pins keep their coordinates; south pins keep order and pitch and move 8.640 um with the edge
+
+Sign-off in ``make signoff``
+----------------------------
+
+::
+
+    SIGNOFF PASS cabac_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+These runs compare their figures with ``runs/signoff.csv``, which the whole
+runs of run 25 wrote, and the record check passed in each (19 figures for
+the lane, 20 for each revision). The lock check had nothing to compare in
+these three runs, because the folder beside the release checkout held no
+copy of the specification's locked files. The copy was put in place before
+the ``--release`` runs, and their lock check compared it.
+
+Own checks in ``make signoff``
+------------------------------
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+``make check-final``        pass: channels 8.04 um, lane utilization 63.7%,
+                            refit strip 8.64 um (5.14%) with no rows, SLVT
+                            9.7% lane, 3.4% top, 9.4% all levels
+``make flat-timing``        pass at SS and FF in both modes, both revisions,
+                            with an empty pending list: setup +12.4 ps (SS,
+                            in a lane; +32.4 ps at the top), hold +2.3 ps
+                            (FF), skew of ``clk`` 66.3 ps (SS) and 48.8 ps
+                            (FF), mean arrival 634.9 ps and 442.4 ps
+``make scan-shift``         pass: 16 of 16 chains in each revision (6,324,
+                            6,315 and 6,316 long)
+``make fourstate``          pass: no control output unknown in 150 cycles
+``make fourstate-final``    pass on the lane, the base and the refit
+``make eq``                 pass: lane, base and refit against the RTL, and the
+                            refit against the base's netlist
+``make check-route``        pass on the lane, the base and the refit
+=========================== ====================================================
+
+The run ended with ``make signoff: every step passed``.
+
+Release bars
+------------
+
+::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``report.json`` has ``release`` true and no check left unrun. The lock
+check compared the project with the specification's locked files in each
+(3 of 3 items). Lines of the base's run::
+
+    PASS  mutants      2 of 2 items passed, 2552 s
+    PASS  drc          3 of 3 items passed, 3143 s
+        note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+
+The mutant draws gave the figures of the whole runs: the top caught 30 of 30
+and 18 of 20 control, the lane 26 of 30 and 14 of 20 control. The lane's
+DRC read 37 of its 182 windows and the refit's 378 of 1,888.
+
+Not run or not judged
+---------------------
+
+* The CI script (``.ci/run``) was not run in the release checkout. It runs
+  afterwards on a clean checkout of the commit that adds these records, and
+  its result is added here.
+* DRC read the default sample of windows (seed 0) only. No second sample
+  was drawn for release 1.1.
+* The full-load power figures come from ``--only power`` runs of
+  ``signoff/*.fullload.toml`` on run 25's layout in the working build, not
+  from the release checkout.
+
+Release 1.0 run (run 18)
+========================
 
 Release 1.0 is commit 484f3ca. A clean checkout of it, with an empty build
 folder, ran ``make signoff`` and then the sign-off command with
@@ -86,8 +191,8 @@ Not run or not judged
 * DRC read the default sample of windows (seed 0). A second sample of the
   same layouts is recorded in ``runs/top_signoff.rst``.
 
-Release 1.1 (not declared)
-==========================
+Release 1.1 candidate (not declared)
+====================================
 
 Release 1.1 was to recover power with every target of release 1.0 held. It
 is not declared, because the top's own logic power misses its goal after
