@@ -94,9 +94,10 @@ DRC read 37 of its 182 windows and the refit's 378 of 1,888.
 Not run or not judged
 ---------------------
 
-* The CI script (``.ci/run``) was not run in the release checkout. It runs
-  afterwards on a clean checkout of the commit that adds these records, and
-  its result is added here.
+* The CI script (``.ci/run``) was not run in the release checkout. It ran
+  afterwards, with an empty home folder, on a clean checkout of commit
+  649968b, which adds these records: ``ci: 18 passed, 0 failed`` in about
+  45 minutes (2,713 s of steps, the top's mutants 965 s of it).
 * DRC read the default sample of windows (seed 0) only. No second sample
   was drawn for release 1.1.
 * The full-load power figures come from ``--only power`` runs of
