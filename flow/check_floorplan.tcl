@@ -483,10 +483,18 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
     lappend traced $order
     lappend chain_blocks [list $chain $lead $block_order]
 }
+# Count the functional scan flops
+# Spare flops (spare_*) are left out: their clock is tied and they stand on
+# no chain until an ECO uses them, which the ECO then lists.
 set flops 0
+set spare_flops 0
 foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr flops
+        }
     }
 }
 set plain 0
@@ -499,7 +507,7 @@ set unique [llength [lsort -unique $on_chain]]
 report_item [expr {[llength $broken] == 0 && [llength $traced] == $target(chains)}] "scan chains present" \
     [expr {[llength $broken] ? [lindex $broken 0] : "$target(chains) chains from scan_in to scan_out"}]
 report_item [expr {$unique == $flops && [llength $on_chain] == $flops && $plain == 0}] "scan chains complete" \
-    "$unique of $flops scan flops on a chain, $plain flops without scan"
+    "$unique of $flops scan flops on a chain, $plain flops without scan, $spare_flops spare flops left out"
 if {$level eq "afyon_cabac"} {
     report_item [expr {$lockups == 1}] "lockup latch" "$lockups lockup latches"
 
@@ -525,7 +533,7 @@ if {$level eq "afyon_cabac"} {
 # Check the scan enable of every flop, through its buffer tree
 set loose 0
 foreach inst $cells {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm SE] getNet]
@@ -555,6 +563,42 @@ foreach inst $cells {
     }
 }
 report_item [expr {$loose == 0}] "scan enable" "[expr {$flops - $loose}] of $flops flops on scan_en"
+
+# Check the spare cells
+# Each cluster ties every input to its own tie cell and leaves every output
+# open.
+set clusters 0
+set spare_cells 0
+set spare_wired {}
+foreach inst $cells {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    incr spare_cells
+    if {[string match *_tie_low $name]} {
+        incr clusters
+        continue
+    }
+    if {[string match *_tie_high $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} {
+                lappend spare_wired "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        } elseif {$net eq "NULL" || ![string match spare_* [$net getName]]} {
+            lappend spare_wired "$name/[[$iterm getMTerm] getName] not tied"
+        }
+    }
+}
+report_item [expr {$clusters > 0 && [llength $spare_wired] == 0}] "spare cells" \
+    [expr {[llength $spare_wired] ? [lindex $spare_wired 0] : "$clusters clusters, $spare_cells cells, inputs tied, outputs open"}]
 
 # Check the committed order against the placed chains
 if {[file exists $scan_order_file]} {

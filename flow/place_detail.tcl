@@ -21,7 +21,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# Legalize
+# Add the spare cells, then legalize them with the rest
+source flow/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement

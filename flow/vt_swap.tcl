@@ -86,9 +86,14 @@ while {[llength $pending]} {
 puts "vt: [dict size $clock_cells] clock network cells keep their threshold"
 
 # Collect the cells that may change
-# Lockup latches, ties, taps, fill and macros keep their threshold too.
+# Lockup latches, ties, taps, fill and macros keep their threshold too, and
+# so do spare cells, whose implant is fixed at insertion for later metal-only
+# ECOs.
 set candidates {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
         continue

@@ -143,3 +143,23 @@ proc read_constraints_with_wires {} {
     read_sdc $::sdc_file
     set_propagated_clock [all_clocks]
 }
+
+# Spare cell regions
+# The west margin, the bands above and below the lanes, and the channels.
+set spare_regions {
+    west {0 0 24 168} north {24 148.23 1174 168} south {24 0 1174 25.38} channels {24 25.38 1174 148.23}
+}
+
+# Spare cell grid
+# The bands hold clusters over the extent of the top's own registers
+# (north band 196 to 666 um, south band 151 to 643 um) at the reach that
+# the specification's spare plan derives. The register file's counters
+# (x 314 to 376 um in the south band) get a denser group sized for two
+# patches of the read-clear change, and the west margin a column of its own.
+set spare_keepout $lane_halo
+set spare_grid {
+    west {0.54 9.18 23.5 167.4} 32.1
+    register_file {314 9.18 362 25.38} 6.0
+    south {150 9.18 650 25.38} 32.1
+    north {190 148.23 670 167.4} 43.1
+}

@@ -126,3 +126,24 @@ set scan_order_file flow/scan/cabac_lane.chains
 # here. The top's settings read them again.
 proc read_constraints_with_wires {} {
 }
+
+# Spare cell regions
+# Three columns by three rows over the core, each named by its compass
+# direction, for the reach figures of the spare plan.
+set spare_regions {
+    southwest {0 0 45 40} south {45 0 90 40} southeast {90 0 136 40}
+    west {0 40 45 82} centre {45 40 90 82} east {90 40 136 82}
+    northwest {0 82 45 123} north {45 82 90 123} northeast {90 82 136 123}
+}
+
+# Spare cell grid
+# Each region's pitch is its reach, the distance at which nine in ten of its
+# registers still meet setup behind a two-level patch (the specification's
+# spare plan derives it from release 1.1's sign-off slack). Clusters keep
+# clear of the SRAMs and their halos.
+set spare_keepout $sram_halo
+set spare_grid {
+    southwest {0.54 0.54 45 40} 18.9  south {45 0.54 90 40} 15.6  southeast {90 0.54 135.32 40} 25.7
+    west {0.54 40 45 82} 10.7  centre {45 40 90 82} 13.5  east {90 40 135.32 82} 20.5
+    northwest {0.54 82 45 122.31} 15.0  north {45 82 90 122.31} 16.4  northeast {90 82 135.32 122.31} 22.0
+}
