@@ -93,8 +93,72 @@ $(REFIT_BUILD)/eq_base/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST) $(TOP_EQ_NE
 	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D)
 	touch $@
 
+# Sources of the ECO
+# A copy of the sources with the ECO's patches applied, so that the frozen
+# RTL, testbench and case files stay as they are and make still rebuilds
+# the base.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl sim tb model constraints tests/cases
+ECO_SRC_STAMP := $(call stamp,eco.src,$(ECO_PATCHES) $(RTL) $(wildcard sim/* tb/* model/*.py constraints/* tests/cases/*),)
+
+$(ECO_SRC)/applied: $(ECO_SRC_STAMP)
+	@echo "eco: applying $(ECO_PATCHES) to a copy of the sources"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl sim tb model constraints $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence
+ECO_NETLIST := $(BUILD)/eco/synth/$(TOP_LEVEL).v
+
+$(ECO_NETLIST): $(ECO_SRC)/applied $(BUILD)/$(LANE_LEVEL)/abstract/$(LANE_LEVEL).lef
+	@echo "synth: $(TOP_LEVEL) with the ECO's RTL"
+	mkdir -p $(@D)
+	cd $(ECO_SRC) && $(SYNTH) $(CURDIR)/tools/synth.tcl $(TOP_LEVEL) $(abspath $(@D)) $(THREADS) \
+	    $(abspath $(LANE_VIEW)) 2>&1 | tee $(abspath $(@D))/synth.log
+
+# Each ECO revision proves its netlist against the patched RTL, and the
+# refit's ECO also against the base's ECO
+BASE_ECO_NETLIST := $(BUILD)/$(TOP_LEVEL)_eco/final/$(TOP_LEVEL).v
+REFIT_ECO_NETLIST := $(BUILD)/$(TOP_LEVEL)_refit_eco/final/$(TOP_LEVEL).v
+
+$(BUILD)/$(TOP_LEVEL)_eco/eq/passed: $(BASE_ECO_NETLIST) $(ECO_NETLIST)
+	@echo "eq: $(TOP_LEVEL) base ECO against the patched RTL"
+	cd $(ECO_SRC) && SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    bash $(CURDIR)/tools/eq.sh $(TOP_LEVEL) $(abspath $(BASE_ECO_NETLIST)) $(abspath $(@D)) \
+	    $(abspath $(BUILD)/eco/synth/hints)
+	touch $@
+
+$(BUILD)/$(TOP_LEVEL)_refit_eco/eq/passed: $(REFIT_ECO_NETLIST) $(ECO_NETLIST)
+	@echo "eq: $(TOP_LEVEL) refit ECO against the patched RTL"
+	cd $(ECO_SRC) && SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    bash $(CURDIR)/tools/eq.sh $(TOP_LEVEL) $(abspath $(REFIT_ECO_NETLIST)) $(abspath $(@D)) \
+	    $(abspath $(BUILD)/eco/synth/hints)
+	touch $@
+
+$(BUILD)/$(TOP_LEVEL)_refit_eco/eq_base/passed: $(REFIT_ECO_NETLIST) $(BASE_ECO_NETLIST)
+	@echo "eq: $(TOP_LEVEL) refit ECO against the base's ECO netlist"
+	cd $(ECO_SRC) && SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) \
+	    EQ_REFERENCE_NETLIST=$(abspath $(BASE_ECO_NETLIST)) \
+	    bash $(CURDIR)/tools/eq.sh $(TOP_LEVEL) $(abspath $(REFIT_ECO_NETLIST)) $(abspath $(@D))
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# The ECO's testbench on the patched RTL, with the conservation run
+eco-bench: $(ECO_SRC)/applied
+	BENCH_BUILD=$(BUILD)/eco/bench bash tests/run_bench.sh --source $(ECO_SRC) --add-run "+test=conservation"
+
+eco-synth: $(ECO_NETLIST)
+
+eco-eq: $(BUILD)/$(TOP_LEVEL)_eco/eq/passed $(BUILD)/$(TOP_LEVEL)_refit_eco/eq/passed \
+	$(BUILD)/$(TOP_LEVEL)_refit_eco/eq_base/passed
+
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-revisions clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq eco-sources eco-bench eco-synth eco-eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-base-eco signoff-refit-eco signoff-revisions clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -108,7 +172,7 @@ top-eq: $(BUILD)/$(TOP_LEVEL)/eq/passed
 
 refit-eq: $(REFIT_BUILD)/eq/passed $(REFIT_BUILD)/eq_base/passed
 
-eq: lane-eq top-eq refit-eq
+eq: lane-eq top-eq refit-eq eco-eq
 
 # Four-state reset check of the RTL: no control output unknown after reset
 fourstate:
@@ -132,7 +196,7 @@ scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/f
 # sign-off command on the lane and then on both revisions of the top side by
 # side, then the project's own scripts. Every step runs, and the target fails
 # if any of them failed.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 4
 LANE_SIGNOFF_JOBS ?= 14
 SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate fourstate-final eq check-route
 
@@ -155,10 +219,17 @@ signoff-top:
 signoff-refit:
 	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
 
-# The base and the refit in parallel, each on SIGNOFF_JOBS cores
+signoff-base-eco: $(ECO_SRC)/applied
+	signoff run signoff/$(TOP_LEVEL).base_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-refit-eco: $(ECO_SRC)/applied
+	signoff run signoff/$(TOP_LEVEL).refit_eco.toml -j $(SIGNOFF_JOBS)
+
+# Both revisions and their ECOs in parallel, each on SIGNOFF_JOBS cores
 signoff-revisions:
-	$(MAKE) -k -j 2 -O signoff-top signoff-refit
+	$(MAKE) -k -j 4 -O signoff-top signoff-refit signoff-base-eco signoff-refit-eco
 
 # Empty the build folder, which is a link, but keep the link itself
 clean:
-	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(REFIT_BUILD) $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)/$(LANE_LEVEL) $(BUILD)/$(TOP_LEVEL) $(REFIT_BUILD) $(BUILD)/$(TOP_LEVEL)_eco \
+	    $(BUILD)/$(TOP_LEVEL)_refit_eco $(BUILD)/eco $(BUILD)/views $(STAMPS)

@@ -421,6 +421,11 @@ if {$revision eq "refit"} {
     set drc_report $build_dir/eco/drc.rpt
     set drc_base $base_routed_db
 }
+if {[info exists ::env(ECO_START)]} {
+    # A metal-only ECO routes only on its revision's final layout
+    set drc_report $build_dir/eco/drc.rpt
+    set drc_base $::env(ECO_START)
+}
 if {[info exists ::env(DRC_REPORT)]} {
     set drc_report $::env(DRC_REPORT)
     set drc_base ""

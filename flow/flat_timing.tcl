@@ -8,6 +8,9 @@ set start_time [clock milliseconds]
 source flow/afyon_cabac/settings.tcl
 set lane_count_wanted $lane_count
 set top_build [expr {$revision eq "refit" ? "afyon_cabac_refit" : "afyon_cabac"}]
+if {[info exists ::env(TOP_BUILD)]} {
+    set top_build $::env(TOP_BUILD)
+}
 source flow/cabac_lane/settings.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)

@@ -7,7 +7,7 @@ TOP := build/afyon_cabac
 
 LANE_SETTINGS := flow/cabac_lane/settings.tcl
 TOP_SETTINGS := flow/afyon_cabac/settings.tcl
-PLACE_SCRIPTS := flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl
+PLACE_SCRIPTS := flow/place_global.tcl flow/scan_stitch.tcl flow/place_detail.tcl flow/spares.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/merge_gds.py
 
 # The router's command line and version, which every layout stamp holds
@@ -94,7 +94,7 @@ top-final: $(TOP)/final/afyon_cabac.gds
 place: lane-place top-place
 route: lane-route top-route
 eco: lane-eco top-eco
-final: lane-final top-final refit-final
+final: lane-final top-final refit-final eco-final
 
 # Lane floorplan, power grid and scan swap
 $(LANE)/floorplan/scan_swap.odb: $(LANE_FLOORPLAN_STAMP) $(LANE)/synth/cabac_lane.v
@@ -233,8 +233,34 @@ $(VIEWS)/afyon_cabac_refit/afyon_cabac.lef: $(REFIT_VIEWS_STAMP) $(REFIT)/final/
 	python3 flow/compare_pins.py --base $(TOP)/final/afyon_cabac.def --refit $(REFIT)/final/afyon_cabac.def \
 	    --report $(VIEWS)/afyon_cabac_refit/pin_comparison.rpt
 
+# Views of the ECO revisions, as of the revisions, and the pin comparison of
+# the refit's ECO against the base's
+# (build folder, revision, views folder, base DEF for the pin comparison)
+define write_eco_views
+	@mkdir -p $(3)
+	$(call run_step,afyon_cabac,flow/views.tcl,$(1)/logs/views_SS.log,BUILD_DIR=$(1) REVISION=$(2) CORNER=SS VIEWS_DIR=$(3))
+	$(call run_step,afyon_cabac,flow/views.tcl,$(1)/logs/views_FF.log,BUILD_DIR=$(1) REVISION=$(2) CORNER=FF VIEWS_DIR=$(3))
+	$(call run_step,afyon_cabac,flow/views.tcl,$(1)/logs/views_TT.log,BUILD_DIR=$(1) REVISION=$(2) CORNER=TT VIEWS_DIR=$(3))
+	cp $(1)/final/afyon_cabac.gds $(1)/final/afyon_cabac.v $(1)/final/afyon_cabac.def $(1)/final/afyon_cabac.odb $(3)/
+	rm -f $(3)/*.views.sdc
+	$(call write_handoff_sdcs,afyon_cabac,$(1),REVISION=$(2),$(3))
+endef
+
+ECO_VIEWS_STAMP := $(call stamp,afyon_cabac_eco.views,$(TOP_SETTINGS) flow/views.tcl $(HANDOFF_SCRIPTS) \
+	constraints/afyon_cabac.func.sdc constraints/afyon_cabac.shift.sdc,$(PNR_ID))
+
+$(VIEWS)/afyon_cabac_eco/afyon_cabac.lef: $(ECO_VIEWS_STAMP) $(BASE_ECO)/final/afyon_cabac.gds
+	$(call write_eco_views,$(BASE_ECO),base,$(VIEWS)/afyon_cabac_eco)
+
+$(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef: $(ECO_VIEWS_STAMP) $(REFIT_ECO)/final/afyon_cabac.gds \
+		$(BASE_ECO)/final/afyon_cabac.gds
+	$(call write_eco_views,$(REFIT_ECO),refit,$(VIEWS)/afyon_cabac_refit_eco)
+	python3 flow/compare_pins.py --base $(BASE_ECO)/final/afyon_cabac.def --refit $(REFIT_ECO)/final/afyon_cabac.def \
+	    --report $(VIEWS)/afyon_cabac_refit_eco/pin_comparison.rpt
+
 views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
-	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
+	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef $(VIEWS)/afyon_cabac_eco/afyon_cabac.lef \
+	$(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
@@ -249,21 +275,22 @@ FLAT_PNR := $(subst -threads $(THREADS),-threads 4,$(PNR))
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
-		$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
-	@mkdir -p build/flat build/flat_refit
+		$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef $(VIEWS)/afyon_cabac_eco/afyon_cabac.lef \
+		$(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef
+	@mkdir -p build/flat build/flat_refit build/flat_eco build/flat_refit_eco
 	@status=0; \
-	for revision in base refit; do \
-		dir=build/flat; \
-		if [ $$revision = refit ]; then dir=build/flat_refit; fi; \
+	for build in afyon_cabac afyon_cabac_refit afyon_cabac_eco afyon_cabac_refit_eco; do \
+		dir=build/flat$${build#afyon_cabac}; \
+		revision=$$(case $$build in *refit*) echo refit ;; *) echo base ;; esac); \
 		for run in $(FLAT_RUNS); do \
-			echo "flat: $$revision $$run"; \
-			if REVISION=$$revision FLAT_DIR=$$dir MODE=$${run%_*} CORNER=$${run#*_} \
+			echo "flat: $$build $$run"; \
+			if REVISION=$$revision TOP_BUILD=$$build FLAT_DIR=$$dir MODE=$${run%_*} CORNER=$${run#*_} \
 					timeout 600 $(FLAT_PNR) flow/flat_timing.tcl > $$dir/$$run.log 2>&1; then \
 				grep ' listed' $$dir/$$run.rpt 2>/dev/null || true; \
-				echo "flat: $$revision $$run passed"; \
+				echo "flat: $$build $$run passed"; \
 			else \
 				grep ' fail' $$dir/$$run.rpt 2>/dev/null || tail -n 20 $$dir/$$run.log; \
-				echo "flat: $$revision $$run failed, see $$dir/$$run.log"; \
+				echo "flat: $$build $$run failed, see $$dir/$$run.log"; \
 				status=1; \
 			fi; \
 		done; \
@@ -272,14 +299,16 @@ flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac
 
 # Gate each routed level on its constraints, timing, macros, supplies,
 # wires and router DRC, and run both levels before failing
-check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.odb
+check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.odb \
+		$(BASE_ECO)/final/afyon_cabac.odb $(REFIT_ECO)/final/afyon_cabac.odb
 	@failed=0; \
-	for build in cabac_lane afyon_cabac afyon_cabac_refit; do \
-		level=$${build%_refit}; \
-		revision=$$([ $$build = $$level ] && echo base || echo refit); \
+	for build in cabac_lane afyon_cabac afyon_cabac_refit afyon_cabac_eco afyon_cabac_refit_eco; do \
+		level=$$(case $$build in cabac_lane) echo cabac_lane ;; *) echo afyon_cabac ;; esac); \
+		revision=$$(case $$build in *refit*) echo refit ;; *) echo base ;; esac); \
+		eco_start=$$(case $$build in *_eco) echo "ECO_START=build/$${build%_eco}/final/afyon_cabac.odb" ;; esac); \
 		echo "check-route: $$build"; \
 		start=$$(date +%s); \
-		if LEVEL=$$level REVISION=$$revision BUILD_DIR=build/$$build timeout 1800 $(PNR) flow/check_route.tcl; then \
+		if env LEVEL=$$level REVISION=$$revision BUILD_DIR=build/$$build $$eco_start timeout 1800 $(PNR) flow/check_route.tcl; then \
 			echo "check-route: $$build passed in $$(( $$(date +%s) - start )) s"; \
 		else \
 			echo "check-route: $$build failed"; \
@@ -314,3 +343,42 @@ $(LANE)/place/detail.v: $(LANE)/place/detail.odb ;
 $(TOP)/place/detail.v: $(TOP)/place/detail.odb ;
 $(LANE)/final/cabac_lane.odb $(LANE)/final/cabac_lane.def $(LANE)/final/cabac_lane.v: $(LANE)/final/cabac_lane.gds ;
 $(TOP)/final/afyon_cabac.odb $(TOP)/final/afyon_cabac.def $(TOP)/final/afyon_cabac.v: $(TOP)/final/afyon_cabac.gds ;
+
+# Metal-only ECO of both revisions
+# The patch is written from each revision's own final netlist onto its spare
+# cells, the touched nets are routed again on M2 to M4, and the result goes
+# through the same final step as the revisions, each in a build folder of
+# its own.
+BASE_ECO := build/afyon_cabac_eco
+REFIT_ECO := build/afyon_cabac_refit_eco
+ECO_STAGE_STAMP := $(call stamp,afyon_cabac_eco.stage,$(TOP_SETTINGS) flow/eco_spares.tcl flow/eco_patch.py \
+	$(PNR_HOOKS),$(PNR_ID))
+ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(BASE_ECO)/eco/eco.odb: $(ECO_STAGE_STAMP) $(TOP)/final/afyon_cabac.gds
+	@mkdir -p $(@D) $(BASE_ECO)/logs
+	python3 flow/eco_patch.py --netlist $(TOP)/final/afyon_cabac.v --def $(TOP)/final/afyon_cabac.def --lib-dir $(ECO_LIB_DIR) --out $(@D)/patch.txt
+	$(call run_step,afyon_cabac,flow/eco_spares.tcl,$(BASE_ECO)/logs/eco_spares.log,BUILD_DIR=$(BASE_ECO) ECO_START=$(TOP)/final/afyon_cabac.odb ECO_PATCH=$(@D)/patch.txt)
+	python3 flow/eco_layers.py --start $(TOP)/final/afyon_cabac.def --final $(@D)/eco.def | tee $(@D)/layers.rpt
+
+$(BASE_ECO)/final/afyon_cabac.gds: $(TOP_FINAL_STAMP) $(BASE_ECO)/eco/eco.odb $(LANE)/final/cabac_lane.gds
+	$(call run_step,afyon_cabac,flow/finish.tcl,$(BASE_ECO)/logs/finish.log,BUILD_DIR=$(BASE_ECO))
+
+$(REFIT_ECO)/eco/eco.odb: $(ECO_STAGE_STAMP) $(REFIT)/final/afyon_cabac.gds
+	@mkdir -p $(@D) $(REFIT_ECO)/logs
+	python3 flow/eco_patch.py --netlist $(REFIT)/final/afyon_cabac.v --def $(REFIT)/final/afyon_cabac.def --lib-dir $(ECO_LIB_DIR) --out $(@D)/patch.txt
+	$(call run_step,afyon_cabac,flow/eco_spares.tcl,$(REFIT_ECO)/logs/eco_spares.log,BUILD_DIR=$(REFIT_ECO) REVISION=refit ECO_START=$(REFIT)/final/afyon_cabac.odb ECO_PATCH=$(@D)/patch.txt)
+	python3 flow/eco_layers.py --start $(REFIT)/final/afyon_cabac.def --final $(@D)/eco.def | tee $(@D)/layers.rpt
+
+$(REFIT_ECO)/final/afyon_cabac.gds: $(REFIT_FINAL_STAMP) $(REFIT_ECO)/eco/eco.odb $(LANE)/final/cabac_lane.gds
+	$(call run_step,afyon_cabac,flow/finish.tcl,$(REFIT_ECO)/logs/finish.log,BUILD_DIR=$(REFIT_ECO) REVISION=refit)
+
+$(BASE_ECO)/final/afyon_cabac.odb $(BASE_ECO)/final/afyon_cabac.def $(BASE_ECO)/final/afyon_cabac.v: \
+	$(BASE_ECO)/final/afyon_cabac.gds ;
+$(REFIT_ECO)/final/afyon_cabac.odb $(REFIT_ECO)/final/afyon_cabac.def $(REFIT_ECO)/final/afyon_cabac.v: \
+	$(REFIT_ECO)/final/afyon_cabac.gds ;
+
+.PHONY: eco-base eco-refit eco-final
+eco-base: $(BASE_ECO)/final/afyon_cabac.gds
+eco-refit: $(REFIT_ECO)/final/afyon_cabac.gds
+eco-final: eco-base eco-refit

@@ -12,6 +12,16 @@ set route_adjustment 0.25
 
 # Setup repair and hold cells, as in the clock tree step
 set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
+
+# Setup margin at the top, in ps
+# A metal-only ECO on the spares adds gates and loads to paths that the
+# base closed. The read-clear patch of release 1.2 took 16 ps from the
+# dropped counter's adder by one load on its first register, so the top
+# repairs setup to 40 ps here, which leaves sign-off above 10 ps after such
+# a patch.
+if {$level eq "afyon_cabac"} {
+    lappend setup_options -setup_margin 40.0
+}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 

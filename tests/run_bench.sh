@@ -9,6 +9,11 @@ build=${BENCH_BUILD:-$root/build/bench}
 threads=${BENCH_THREADS:-4}
 period_ns=0.952
 rtl_dir=${BENCH_RTL_DIR:-rtl}
+sim_dir=sim
+bench_file=tb/afyon_cabac_tb.sv
+model_dir=model
+cases_dir=tests/cases
+cases_plusarg=
 extra_plusargs=${BENCH_PLUSARGS:-}
 simulator=verilator
 
@@ -27,8 +32,11 @@ runs=(
 )
 
 usage() {
-    echo "usage: tests/run_bench.sh [--simulator] [--build DIR] [--rtl DIR] [--plusargs ARGS] [RUN...]"
+    echo "usage: tests/run_bench.sh [--simulator] [--build DIR] [--source DIR] [--rtl DIR] [--plusargs ARGS]"
+    echo "                          [--add-run ARGS]... [RUN...]"
     echo "RUN is a run name such as traffic or workload; all runs by default."
+    echo "--source takes rtl/, sim/, tb/, model/ and tests/cases/ from DIR, a patched copy of the sources."
+    echo "--add-run appends a run, given by its plusargs such as +test=NAME, to the list."
 }
 
 selected=()
@@ -36,7 +44,17 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --simulator) simulator=project ;;
         --build) build=$2; shift ;;
+        --source)
+            rtl_dir=$2/rtl
+            sim_dir=$2/sim
+            bench_file=$2/tb/afyon_cabac_tb.sv
+            model_dir=$2/model
+            cases_dir=$2/tests/cases
+            cases_plusarg="+cases=$cases_dir/"
+            shift
+            ;;
         --rtl) rtl_dir=$2; shift ;;
+        --add-run) runs+=("$2"); shift ;;
         --plusargs) extra_plusargs=$2; shift ;;
         -h|--help) usage; exit 0 ;;
         *) selected+=("$1") ;;
@@ -46,8 +64,8 @@ done
 
 sources() {
     ls "$rtl_dir"/*.v
-    ls sim/*.v
-    echo tb/afyon_cabac_tb.sv
+    ls "$sim_dir"/*.v
+    echo "$bench_file"
 }
 
 # Build the bench with Verilator
@@ -69,7 +87,7 @@ build_verilator() {
 
 run_verilator() {
     local plusargs=$1
-    "$build/obj/afyon_cabac_tb" $plusargs $extra_plusargs +period_ns=$period_ns
+    "$build/obj/afyon_cabac_tb" $plusargs $cases_plusarg $extra_plusargs +period_ns=$period_ns
 }
 
 # The project's simulator is wired in through the make include in tools/, which
@@ -85,11 +103,11 @@ build_project_simulator() {
 
 run_project_simulator() {
     local plusargs=$1
-    $BENCH_SIMULATOR "$build/sources.f" afyon_cabac_tb $plusargs $extra_plusargs +period_ns=$period_ns
+    $BENCH_SIMULATOR "$build/sources.f" afyon_cabac_tb $plusargs $cases_plusarg $extra_plusargs +period_ns=$period_ns
 }
 
 # Check the model, and that the vectors are its current output
-check=$(python3 model/cabac_model.py)
+check=$(python3 "$model_dir"/cabac_model.py)
 status=$?
 if [ $status -eq 0 ]; then
     echo "bench: model checks pass"
@@ -99,11 +117,11 @@ else
     echo "0 passed, 1 failed"
     exit 1
 fi
-check=$(python3 model/gen_cases.py --check)
+check=$(python3 "$model_dir"/gen_cases.py --check)
 status=$?
 echo "$check" | tail -n 5
 if [ $status -ne 0 ]; then
-    echo "bench: tests/cases is stale; run python3 model/gen_cases.py"
+    echo "bench: $cases_dir is stale; run python3 $model_dir/gen_cases.py"
     echo "0 passed, 1 failed"
     exit 1
 fi
