@@ -302,3 +302,75 @@ candidate's records.
        and the 5.8 ps by which the flow read hold better than sign-off.
      - the refit's whole sign-off run, hold at FF in both modes
 
+
+Release 1.2: spare cells and a metal-only ECO
+---------------------------------------------
+
+The plan for release 1.2 (spare cells in every level, and read-clear
+counters carried to both revisions as a metal-only ECO) was read by one
+reviewer against the requirements, the plan and release 1.1's records and
+sources. Its findings are numbered S1 to S4 within this release, apart from
+the first review's S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the plan
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Software reads ``BEATS`` and then writes to clear it. An access takes
+       about 7 ``clk_reg`` cycles (about 37 ``clk`` cycles), so about 24
+       beats at full rate are counted between the read and the clear and
+       then wiped. No read can fall in the write's own cycle, so keeping
+       only that cycle's event gives the base's port traces with the clear
+       one cycle earlier, and a testbench written from the interface can't
+       fail the base.
+     - serious
+     - The counters become read-clear. A read returns the count and
+       restarts the counter at that cycle's events, and a write still
+       clears and keeps its cycle's events. The test is conservation: the
+       sum of a counter's reads equals the events sent.
+     - the ECO testbench's conservation runs, failing on the base and
+       passing on both ECO revisions (``runs/eco.rst``)
+   * - S2
+     - The top's synthesis maps onto cells that no cluster holds (NAND3,
+       AND2, OR2, AO21, FA and others) with names that don't match the
+       base's, so the changed registers' cones would have to be copied
+       whole onto cells that the base layers lack.
+     - moderate
+     - The patch is written on the base netlist's own nets and mapped onto
+       the clusters' types only: each counter's clear takes the access
+       strobe in place of the write strobe, and the low bits take the
+       cycle's events under a clear. ``flow/eco_patch.py`` finds the nets
+       by their function, checks the patch on random register states and
+       writes it; 28 gates on release 1.1's netlist and 30 on release
+       1.2's.
+     - ``frozen`` and ``equiv`` of both ECO revisions, ``make eco-eq``
+   * - S3
+     - A spare NAND2 takes 14 to 27 ps at SS before any wire, and a patch
+       of two gate levels misses a 10 ps margin by tens of picoseconds.
+     - moderate
+     - The reach is derived per region from the registers' own slack less
+       two gate levels (45 ps), and the changed counter bits' slack is
+       shown before and after the patch. The first patch took 16 ps from
+       the ``DROPPED`` adder by one load on its first register, so the
+       top's route step now repairs setup to 40 ps.
+     - the ECO stage's slack report, sign-off ``slack`` and
+       ``make flat-timing`` on the ECO revisions
+   * - S4
+     - ``scan_stitch.tcl`` traces every scan flop's clock to a port, so a
+       spare scan flop placed before stitching stops it. Placed after, it
+       still fails the project's floorplan check, which counts every scan
+       flop as on a chain.
+     - moderate
+     - Spares are placed in the detailed placement step after stitching,
+       with their clock tied. The floorplan and scan checks leave
+       ``spare_*`` out with that reason, and a used spare flop is listed
+       under the ECO's ``[frozen]`` ``except`` and not scanned.
+     - ``make check-floorplan`` and ``make scan-shift`` on release 1.2's
+       layouts; the check failing on an unstitched functional flop
+       (``runs/own_checks.rst``)

@@ -403,6 +403,31 @@ RC counters count up by one for each event, wrap at 2\ :sup:`32`, and any
 write clears them. A read leaves them unchanged. Reserved bits read 0. An event in the same cycle as the clearing write is lost.
 A register write takes effect in the ``clk`` domain before ``reg_ack`` rises.
 
+The ECO revisions (base and refit with the read-clear ECO, which the chip
+takes from release 1.2 on) make the five counters read-clear. The table
+above holds for them with these access types:
+
+======= ============= ============ ==========================================
+Address Name          Access (ECO) Behaviour
+======= ============= ============ ==========================================
+0x010   ``BEATS``     RC (read)    a read returns the count and restarts the
+                                   counter in the same ``clk`` cycle at that
+                                   cycle's events
+0x014   ``RESULTS``   RC (read)    as ``BEATS``
+0x018   ``COMMITS``   RC (read)    as ``BEATS``
+0x01C   ``DROPPED``   RC (read)    as ``BEATS``; the cycle's events are the
+                                   commits that lanes drop in it (0 to 8)
+0x020   ``MASKED``    RC (read)    as ``BEATS``
+======= ============= ============ ==========================================
+
+A read of a counter samples it in the cycle in which the ``clk`` side performs
+the access, and the counter then holds exactly the events of that cycle, so
+the sum of all reads of a counter equals the events at its port, with none
+lost between reads. A write clears a counter too and keeps its cycle's
+events. Reads of the other registers, the addresses, reset values and the
+handshake are the same in every revision. A read is never performed again
+after a core reset (only a write is), so it clears once.
+
 Register port handshake
 -----------------------
 

@@ -437,6 +437,80 @@ flip-flops, in that order, so ``scan_in[15]`` is timed on ``clk`` and
 ``scan_out[15]`` on ``clk_reg``. Equivalence proofs hold ``scan_en`` at 0 and
 leave the scan outputs out of the comparison.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level holds spare cells, so that a late fix can be made in metal once
+the base layers are on mask. A cluster is one fixed set of twelve LVT cells
+(1.341 um2): two INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, XOR2x1,
+BUFx2, one scan flop (SDFHx1) and its own TIELOx1 and TIEHIx1. Every input,
+the flop's clock included, is tied low by the cluster's tie cell and every
+output is left open. The instances are named ``spare_NNN_KIND`` (for example
+``spare_013_aoi21``), and scripts find them by that prefix.
+
+The threshold is chosen at insertion, because the implant is a base layer
+that a metal-only ECO can't change. LVT keeps a two-level patch near 45 ps at
+SS with a light load, at a small fraction of SLVT's leakage. The threshold
+swap leaves spares alone. They count in the cell totals, the SLVT share and
+the power goals like every other cell.
+
+The spares are added in the detailed placement step, after scan stitching and
+before the clock tree, and legalized with the rest. Combinational spares and
+ties are don't-touch. Spare flops are left free, because a don't-touch flop
+stops the tree builder, and their tied clock keeps them out of the tree. They
+stand on no scan chain, so the project's floorplan and scan checks leave
+``spare_*`` out of their scan counts. A later ECO that uses a spare flop
+joins its clock pin to the tree as a new sink, lists it under ``except`` in
+that ECO's ``[frozen]`` table with the reason, and leaves it unscanned.
+
+The spacing follows from a reach. A patch puts at least two gate levels in
+front of a register (about 45 ps at SS for a small LVT spare), and its wire
+runs to the spare and back at about 1.5 ps/um. The reach of a region is what
+is left of its registers' own setup slack after those levels, over twice the
+wire's delay per micron, taken at the slack that nine in ten of its registers
+exceed. Each region is cut into equal cells no wider or taller than its
+reach, with a cluster at the centre of each, so that no point is further from
+a cluster than the reach, measured along the wires. A point that falls on an
+SRAM or its halo moves sideways to the nearer free edge. The slack comes from
+release 1.1's sign-off parasitics (run 27), as ``flow/spare_reach.tcl``
+measures it on any routed layout.
+
+====== =============== ================== ========== ========= =========
+Level  Region          Registers          p10 slack  Reach     Clusters
+====== =============== ================== ========== ========= =========
+Lane   southwest       846                101.7 ps   18.9 um   9
+Lane   south           2,181              91.9 ps    15.6 um   9
+Lane   southeast       1,234              122.0 ps   25.7 um   4
+Lane   west            698                77.2 ps    10.7 um   16
+Lane   centre          2,230              85.5 ps    13.5 um   16
+Lane   east            1,484              106.5 ps   20.5 um   9
+Lane   northwest       903                90.1 ps    15.0 um   9
+Lane   north           1,603              94.1 ps    16.4 um   9
+Lane   northeast       1,103              110.9 ps   22.0 um   6
+Top    north band      818                174.4 ps   43.1 um   12
+Top    south band      520                141.3 ps   32.1 um   16
+Top    register file   of the south band             6.0 um    24
+Top    west margin     none                          32.1 um   5
+====== =============== ================== ========== ========= =========
+
+The lane's regions are three columns by three rows of its core. The top's
+bands hold clusters over the extent of its own registers (north band x = 196
+to 666 um, south band 151 to 643 um). The register file sits in the south
+band below ``u_lane2`` (the counters at x = 311 to 346 um), not in the west
+margin, because global placement puts it there next to the lanes' status
+pins. It gets its own group of 24 clusters, which holds the read-clear patch
+below twice over (two patches need 16 AOI21, 28 INV, 10 NOR2, 4 NAND2 and 2
+OAI21). The west margin keeps a column of five clusters for the register
+port's own logic.
+
+================================ ================= ===================
+Item                             Lane (each)       Top
+================================ ================= ===================
+Clusters                         87                57
+Cells                            1,044             684
+Area                             116.7 um2         76.4 um2
+================================ ================= ===================
+
 Refit
 -----
 

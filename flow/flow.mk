@@ -4,6 +4,8 @@ OPENROAD ?= openroad
 
 LANE := build/cabac_lane
 TOP := build/afyon_cabac
+BASE_ECO := build/afyon_cabac_eco
+REFIT_ECO := build/afyon_cabac_refit_eco
 
 LANE_SETTINGS := flow/cabac_lane/settings.tcl
 TOP_SETTINGS := flow/afyon_cabac/settings.tcl
@@ -349,8 +351,6 @@ $(TOP)/final/afyon_cabac.odb $(TOP)/final/afyon_cabac.def $(TOP)/final/afyon_cab
 # cells, the touched nets are routed again on M2 to M4, and the result goes
 # through the same final step as the revisions, each in a build folder of
 # its own.
-BASE_ECO := build/afyon_cabac_eco
-REFIT_ECO := build/afyon_cabac_refit_eco
 ECO_STAGE_STAMP := $(call stamp,afyon_cabac_eco.stage,$(TOP_SETTINGS) flow/eco_spares.tcl flow/eco_patch.py \
 	$(PNR_HOOKS),$(PNR_ID))
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -382,3 +382,17 @@ $(REFIT_ECO)/final/afyon_cabac.odb $(REFIT_ECO)/final/afyon_cabac.def $(REFIT_EC
 eco-base: $(BASE_ECO)/final/afyon_cabac.gds
 eco-refit: $(REFIT_ECO)/final/afyon_cabac.gds
 eco-final: eco-base eco-refit
+
+# Pictures of both routed levels with their spare cells marked
+# The renderer runs in a Python that has the layout viewer's module.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SPARE_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef)
+
+.PHONY: spare-pictures
+spare-pictures: $(LANE)/final/cabac_lane.gds $(TOP)/final/afyon_cabac.gds
+	$(LAYOUT_PYTHON) flow/render_spares.py --gds $(LANE)/final/cabac_lane.gds --def $(LANE)/final/cabac_lane.def \
+	    --lef $(SPARE_PICTURE_LEFS) --out $(LANE)/final/cabac_lane_spares.png --width 800
+	$(LAYOUT_PYTHON) flow/render_spares.py --gds $(TOP)/final/afyon_cabac.gds --def $(TOP)/final/afyon_cabac.def \
+	    --lef $(SPARE_PICTURE_LEFS) $(LANE)/abstract/cabac_lane.lef --out $(TOP)/final/afyon_cabac_spares.png \
+	    --width 1600 --grow 2.0

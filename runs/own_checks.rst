@@ -42,6 +42,20 @@ the same targets, and passes on both routed levels of run 12: lane
 utilization 65.9% (cells 8,012 um2, SRAMs 2,809 um2, core 16,413 um2),
 outline 1,173.204 x 167.940 um (6.99 to 1), channels 8.04 um.
 
+Spare cells in the floorplan and scan check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.2 the floorplan and scan check leaves ``spare_*`` out of its
+scan counts, because spare flops stand on no chain, and checks that every
+spare input is tied and every spare output open. On the lane's placed DEF of
+run 28 it passes. In a copy of that DEF with the spare flop ``spare_000_flop``
+renamed ``u_regs_unstitched_flop``, which makes it an unstitched functional
+flop, it fails and exits with 1::
+
+    FAIL  scan chains complete         12473 of 12474 scan flops on a chain, 0 flops without scan, 86 spare flops left out
+    FAIL  scan enable                  12473 of 12474 flops on scan_en
+    cabac_lane: 2 items failed
+
 Vt mix
 ------
 
