@@ -3,7 +3,9 @@ Afyon-CABAC integration notes
 
 Afyon-CABAC is delivered as one hardened block, ``afyon_cabac``, in two
 revisions: the base, and the refit, which gives the RD cost block a strip
-along the south edge. Both contain the same netlist, the same eight lane
+along the south edge. From release 1.2 on, each revision is delivered with
+the read-clear ECO applied in metal, and the ECO revisions are what the chip
+takes (see "Changes in release 1.2"). Both revisions contain the same netlist, the same eight lane
 partitions (``cabac_lane``, placed as ``u_lane0`` to ``u_lane7``) and the same
 clock trees and power grid. This guide is for the team that places the block
 in the encoder. It covers the views, the outline and pins, the clocks, the
@@ -114,27 +116,28 @@ the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` on release 1.1's layout, run 25).
+(``make flat-timing`` on release 1.2's layout, run 30). They hold for both
+revisions and both ECO revisions, whose trees are the same.
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
 =========== ======== ====================== ====================== =============
-``clk``     SS       634.9 ps               591.9 to 658.2 ps      101,073
-``clk``     FF       442.4 ps               415.9 to 464.7 ps      101,073
-``clk_reg`` SS       156.8 ps               154.9 to 158.0 ps      65
-``clk_reg`` FF       112.1 ps               109.8 to 113.4 ps      65
+``clk``     SS       600.2 ps               569.8 to 634.1 ps      101,073
+``clk``     FF       422.5 ps               395.6 to 451.3 ps      101,073
+``clk_reg`` SS       133.6 ps               132.5 to 134.3 ps      65
+``clk_reg`` FF       94.4 ps                93.2 to 95.0 ps        65
 =========== ======== ====================== ====================== =============
 
-The block's own skew on ``clk``, lanes and top together, is 66.3 ps at SS
-and 48.8 ps at FF, within the 120 ps that the specification allows.
-``u_lane2`` sits about 30 ps earlier than the other lanes. The SRAMs' clock
-pins arrive within the same spread (608.6 to 641.5 ps at SS).
+The block's own skew on ``clk``, lanes and top together, is 64.3 ps at SS
+and 55.7 ps at FF, within the 120 ps that the specification allows.
+``u_lane2`` sits about 15 ps earlier than the other lanes. The SRAMs' clock
+pins arrive within the same spread (575.8 to 618.0 ps at SS).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin, so the insertion delay does not eat them. In return,
 your registers on the other side of each port must be clocked at that mean
 arrival: balance your tree so that the block's ``clk`` pin leads your
-registers by about 635 ps at SS and 442 ps at FF. Any difference between your
+registers by about 600 ps at SS and 423 ps at FF. Any difference between your
 registers and the block's mean comes out of the port budgets below. The
 block's port registers sit within 48 ps (5% of the period) of the mean.
 
@@ -307,6 +310,56 @@ The block's mean arrival moved 64.1 ps earlier at SS and 15.8 ps earlier at
 FF, so balance your tree to the new figures. The scan chains keep their
 lengths, and the top's share of each chain was stitched again in a new
 order (``flow/scan/afyon_cabac.chains``).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 puts spare cells into every level and carries one functional
+change to both revisions as a metal-only ECO. What the chip takes are the
+ECO revisions: the base with the ECO (``build/views/afyon_cabac_eco``) and
+the refit with the ECO (``build/views/afyon_cabac_refit_eco``), which ``make
+views`` writes as it writes the revisions' views, with the refit's pin
+comparison against the base's ECO (``pin_comparison.rpt``). Their outlines,
+pins, supply pins and clock trees are those of the revisions without the ECO.
+
+For software, the five event counters (``BEATS``, ``RESULTS``, ``COMMITS``,
+``DROPPED`` and ``MASKED``) become read-clear: a read returns the count and
+restarts the counter at that cycle's events, so reading a counter at any
+interval gives every event once. You no longer need a write to clear a
+counter, and the read and clear sequence that lost events between its two
+accesses is not needed. A write still clears. The *Afyon-CABAC interface*,
+"Register map", gives the access types.
+
+The ECO changes the metal and via masks M2 to M5 and V1 to V4 of the base,
+and M2 to M4 and V1 to V3 of the refit. It holds every base layer (no cell,
+fill or pin moves), M1, the supply wiring and the upper masks (M6, M7, V5
+and V6 on the base; M5 to M7 and V4 to V6 on the refit). The ECO's record
+(``runs/eco.rst``) lists the gates and the spares that they took.
+
+The spares lie in clusters of twelve LVT cells (two INVx1, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, AOI22x1, XOR2x1, BUFx2, SDFHx1 and their own tie cells),
+named ``spare_NNN_KIND``: 87 on a grid over each lane and 57 at the top, of
+which 24 sit next to the register file's counters (*Afyon-CABAC
+specification*, "Spare cells"). A later metal-only fix can use them with the
+same ECO stage (``flow/eco_spares.tcl``) and a patch in the same form. A
+spare flop that a fix uses must join the clock tree, which that fix's
+``[frozen]`` table lists, and stays off the scan chains.
+
+The block's clock arrives earlier than in release 1.1, because the lane's
+tree was built again around its spares. Balance your tree to these figures
+(``make flat-timing`` on release 1.2's layout, run 30; the ECO changes no
+clock net):
+
+=================================== =================== ======================
+Figure                              Release 1.1         Release 1.2
+=================================== =================== ======================
+Block mean ``clk`` arrival, SS, FF  634.9 ps, 442.4 ps  600.2 ps, 422.5 ps
+Skew across the hierarchy, SS, FF   66.3 ps, 48.8 ps    64.3 ps, 55.7 ps
+Port registers from the mean, SS    20.3 ps             17.9 ps
+=================================== =================== ======================
+
+The mean moved 34.7 ps earlier at SS and 19.9 ps earlier at FF, more than the
+5 ps that the plan allowed without notice, so this is an interface change.
 
 Limitations
 -----------

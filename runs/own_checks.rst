@@ -56,6 +56,15 @@ flop, it fails and exits with 1::
     FAIL  scan enable                  12473 of 12474 flops on scan_en
     cabac_lane: 2 items failed
 
+The chain tracer of ``make scan-shift`` (``tests/scan_chains.py``) leaves
+``spare_*`` out of the sequential cells that must stand on a chain, for the
+same reason. Before that change it failed on release 1.2's layouts with
+``87 sequential cells on no chain, such as spare_000_flop``. On the lane's
+final netlist with ``spare_000_flop`` renamed ``u_unstitched_flop`` it fails
+and exits with 1::
+
+    scan_chains: FAIL: cabac_lane: 1 sequential cells on no chain, such as u_unstitched_flop
+
 Vt mix
 ------
 

@@ -272,8 +272,10 @@ def compare(level, chain, expected, found):
 
 
 def sequential_cells(module):
+    # Spare flops (spare_*) stand on no chain: their clock is tied until an
+    # ECO uses one, and that ECO lists it.
     return {name for name, (cell, _) in module.instances.items()
-            if base_cell(cell).startswith(SEQUENTIAL)}
+            if base_cell(cell).startswith(SEQUENTIAL) and not name.lstrip("\\").startswith("spare_")}
 
 
 def main():
