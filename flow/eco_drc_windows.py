@@ -8,6 +8,9 @@ import re
 
 import klayout.db as db
 
+# Wells, diffusion, gates and cell boundaries of the kit's layer map
+CELL_LAYERS = ((1, 0), (2, 0), (12, 0), (13, 0), (100, 0))
+
 
 def net_segments(def_file, names):
     """Wire segments and via points of the named nets, in um."""
@@ -52,17 +55,28 @@ def main():
     for line in open(args.patch):
         fields = line.split()
         if fields and fields[0] == "gate":
-            names.update(fields[3::2])
+            names.update(fields[4::2])
         elif fields and fields[0] == "reconnect":
             names.update(fields[3:5])
     segments = net_segments(args.def_file, names)
 
     # Read each window's extent
+    # A window's GDS keeps the supply rails and straps at their whole length,
+    # so its extent is taken from the cell layers that it clips (wells,
+    # diffusion, gates and cell boundaries). A window without cells holds no
+    # ECO net.
     windows = []
     for path in sorted(glob.glob(os.path.join(args.drc, "window*.gds"))):
         layout = db.Layout()
         layout.read(path)
-        windows.append((os.path.basename(path), layout.top_cell().dbbox()))
+        top = layout.top_cell()
+        extent = db.Box()
+        for layer, datatype in CELL_LAYERS:
+            index = layout.find_layer(layer, datatype)
+            if index is not None:
+                extent += top.bbox_per_layer(index)
+        if not extent.empty():
+            windows.append((os.path.basename(path), extent.to_dtype(layout.dbu)))
     if not windows:
         raise SystemExit(f"windows: no window*.gds in {args.drc}")
     print(f"windows: {len(windows)} windows read in {args.drc}")
