@@ -132,3 +132,64 @@ Not checked: the conservation runs don't write a counter while events are
 counted, so the event kept by a clearing write is shown by the equivalence
 proofs alone. Reads of a counter that straddle a core reset are not modelled
 by the testbench.
+
+Whole sign-off runs (run 30)
+----------------------------
+
+On the working build of commit 89305db, the lane ran first in its default
+folder, then the base, the refit and both ECO revisions side by side on
+three cores each, every run with ``--record``, which wrote the figures of
+``runs/signoff.csv``. All five gave SIGNOFF PASS::
+
+    SIGNOFF PASS cabac_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS afyon_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS afyon_cabac-refit: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS afyon_cabac-base_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS afyon_cabac-refit_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ============ ============ ============ ============ ============
+Figure                           Lane         Base         Refit        Base ECO     Refit ECO
+================================ ============ ============ ============ ============ ============
+Setup at SS                      +34.3 ps     +38.4 ps     +38.4 ps     +38.4 ps     +38.4 ps
+Hold at FF                       +2.1 ps      +9.2 ps      +9.2 ps      +9.2 ps      +9.2 ps
+Logic power (goal)               5.24 (7.0)   3.90 (5.4)   3.90 (5.4)   3.88 (5.4)   3.88 (5.4)
+Block power (goal 141.0 mW)      --           125.38 mW    125.38 mW    125.36 mW    125.36 mW
+Mutants, all and control         26/30, 14/20 30/30, 18/20 30/30, 18/20 30/30, 18/20 30/30, 18/20
+Coverage, lines and branches     98.8, 98.2%  99.0, 98.6%  99.0, 98.6%  99.0, 98.6%  99.0, 98.6%
+Static IR drop                   0.52%        0.63%        0.63%        0.63%        0.63%
+Frozen: cells added, removed,    --           --           0, 0, 0, 0   0, 0, 0, 0   0, 0, 0, 0
+moved, resized
+Frozen: nets rerouted            --           --           123          69           69
+================================ ============ ============ ============ ============ ============
+
+The ECO revisions' mutants and coverage ran on the patched RTL with the
+ECO's testbench, its ``conservation`` run included, and ``gatesim`` ran
+every run on the ECO's synthesis and on each ECO revision's final netlist.
+Flat timing (``make flat-timing``) passed on all four top revisions: setup
++24.0 ps and hold +2.2 ps across the hierarchy, +32.5 ps setup at the base
+ECO's top and +33.7 ps at the refit ECO's. The worst hand-off slack is
++32.1 ps at SS and +9.9 ps at FF for every top revision, and none is
+negative. ``make check-route``, ``make check-final``, ``make scan-shift``,
+``make fourstate-final`` and ``make eq`` passed on the same build.
+
+DRC samples
+-----------
+
+Sign-off's DRC reads sampled windows (402 of the base's 2,006, 378 of the
+refit's 1,888, default seed). ``flow/eco_drc_windows.py`` sets the 58 nets
+of the patch against the windows that each ECO run read. On the base ECO, 45
+nets lie wholly in windows read and 13 partly (``_00292_``, ``_06162_``,
+``_06304_``, ``_06356_``, ``_06824_``, the clear and access nets of
+``DROPPED`` and ``MASKED``, ``eco_masked_event0``, ``eco_masked_0_merged``,
+``net1130`` and ``net2035``); on the refit ECO, 43 wholly and 15 partly.
+No net lies outside every window read, so no further seed was drawn. The
+parts of those 13 and 15 nets outside the windows were read by the router's
+own DRC alone, which found no violation on either revision.
+
+What stays open
+---------------
+
+Release 1.2 is not yet declared: its release run (a clean checkout's ``make
+signoff`` and then ``--release`` on all five configurations) has not been
+made. The block's mean clock arrival moved 34.7 ps earlier at SS and 19.9 ps
+at FF, which the integration notes state as an interface change.

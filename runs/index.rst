@@ -390,6 +390,39 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,409
      - `release <release.rst>`_
+   * - 28
+     - 07cb173
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.2, spares placed: placed and routed, floorplan check; lane whole run (``record`` failed on release 1.1's figures)
+     - +34.3 (lane, sign-off), +18.8 (top, flow)
+     - 0
+     - +2.1 (lane)
+     - 0
+     - 0
+     - 135,471
+     - `eco <eco.rst>`_
+   * - 29
+     - 763e8c4
+     - ``afyon_cabac``, base and refit with the ECO
+     - ECO stage, five attempts on the working build; ``--only frozen,equiv,rtl,slack`` on the base's ECO
+     - +32.5 (flow, attempt 5); +38.4 (sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0 (attempt 1: 9,184)
+     - 135,471
+     - `eco <eco.rst>`_
+   * - 30
+     - 89305db
+     - ``cabac_lane``, ``afyon_cabac``, base, refit and both ECOs
+     - release 1.2 candidate, working build: whole runs with ``--record`` of all five, every one SIGNOFF PASS; flat timing, views and own checks pass
+     - +38.4 (top, all four), +34.3 (lane); +24.0 flat
+     - 0
+     - +9.2 (top), +2.1 (lane); +2.2 flat
+     - 0
+     - 0
+     - 135,471
+     - `eco <eco.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -412,6 +445,10 @@ top's register group table showed (``power.rst``): the dispatcher's head
 register loads only with a beat that it keeps, and both of its data
 registers sit behind the clock-gate wrapper. The top's mutant check ran
 right after the edit (``mutants.rst``). The lane's RTL is unchanged.
+
+Release 1.2 leaves ``rtl/`` as it is. The read-clear counters are the ECO's
+patch in ``eco/``, which make applies to a copy of the sources, and the ECO
+revisions are signed off against that patched RTL (``eco.rst``).
 
 Release runs
 ------------
