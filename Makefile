@@ -219,10 +219,11 @@ signoff-top:
 signoff-refit:
 	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
 
-signoff-base-eco: $(ECO_SRC)/applied
+# The ECO's configurations read the patched sources and their synthesis
+signoff-base-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
 	signoff run signoff/$(TOP_LEVEL).base_eco.toml -j $(SIGNOFF_JOBS)
 
-signoff-refit-eco: $(ECO_SRC)/applied
+signoff-refit-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
 	signoff run signoff/$(TOP_LEVEL).refit_eco.toml -j $(SIGNOFF_JOBS)
 
 # Both revisions and their ECOs in parallel, each on SIGNOFF_JOBS cores
