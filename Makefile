@@ -196,7 +196,7 @@ scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/f
 # sign-off command on the lane and then on both revisions of the top side by
 # side, then the project's own scripts. Every step runs, and the target fails
 # if any of them failed.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 7
 LANE_SIGNOFF_JOBS ?= 14
 SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate fourstate-final eq check-route
 
@@ -226,9 +226,11 @@ signoff-base-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
 signoff-refit-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
 	signoff run signoff/$(TOP_LEVEL).refit_eco.toml -j $(SIGNOFF_JOBS)
 
-# Both revisions and their ECOs in parallel, each on SIGNOFF_JOBS cores
+# Both revisions and their ECOs, two at a time, each on SIGNOFF_JOBS cores
+# Four top runs side by side ran out of the machine's 47 GB, and the kernel
+# stopped one of them.
 signoff-revisions:
-	$(MAKE) -k -j 4 -O signoff-top signoff-refit signoff-base-eco signoff-refit-eco
+	$(MAKE) -k -j 2 -O signoff-top signoff-refit signoff-base-eco signoff-refit-eco
 
 # Empty the build folder, which is a link, but keep the link itself
 clean:
