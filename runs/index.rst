@@ -423,6 +423,17 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,471
      - `eco <eco.rst>`_
+   * - 31
+     - dee7132
+     - ``cabac_lane``, ``afyon_cabac``, base, refit and both ECOs
+     - release 1.2, first release run, not completed: clean checkout, ``make signoff`` passed every step but the base's whole run, which the kernel stopped for memory; the base's run repeated by hand and passed; ``--release`` passed on the lane, and the ECO revisions' release runs were stopped unfinished
+     - as run 30 (final DEFs byte for byte equal)
+     - 0
+     - as run 30
+     - 0
+     - 0
+     - 135,471
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -457,6 +468,11 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
+
+Run 31 is release 1.2's first release run (commit dee7132). It rebuilt
+every layout byte for byte as run 30, but four top sign-off runs side by
+side ran out of memory and the kernel stopped the base's, so the run could
+not declare the release (``runs/release.rst``).
 
 Run 27 is the release run of release 1.1 (commit 53944a8, with the build
 inputs of 2c91a54), on the same plan, and its final DEFs equal run 25's

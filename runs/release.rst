@@ -1,3 +1,120 @@
+Release 1.2 run (run 31), not completed
+=======================================
+
+Release 1.2 is not declared. This run is its first release run, on commit
+dee7132: a clean checkout, with an empty build folder and the
+specification's locked files beside it, ran ``make signoff`` (``THREADS=8``,
+the lane's sign-off on 14 cores, then the base, the refit and both ECO
+revisions side by side on 4 cores each, then the own checks). It started at
+14:58 UTC. Each configuration's ``--release`` run was to start once its
+whole run had ended.
+
+Rebuild
+-------
+
+``make final views`` rebuilt both levels, the refit and both ECO revisions
+from synthesis to GDS, with their views. The final DEFs of all five equal
+the working build's of run 30 byte for byte (MD5 ``f9ea5fa5`` lane,
+``0ba3892e`` base, ``8971147a`` refit, ``39fb1346`` base ECO, ``8dda9c4f``
+refit ECO), so run 30's recorded figures stand for this layout.
+
+Sign-off in ``make signoff``
+----------------------------
+
+::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-base_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    make[2]: *** [Makefile:217: signoff-top] Killed
+
+The four top runs side by side, with the lane's release run beside them,
+ran out of the machine's 47 GB: the kernel's out-of-memory killer stopped
+the base's run (``Out of memory: Killed process 2783 (python3)``, 5.4 GB
+resident) about seven minutes in, after its ``macros`` check. The lock and
+record checks passed in the four runs that finished. Commit e98e814 makes
+``make signoff`` run the top configurations two at a time on 7 cores each.
+The base's whole run was repeated by hand in the same checkout on 3 cores
+(below).
+
+Own checks in ``make signoff``
+------------------------------
+
+Every own check passed on all five layouts:
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+``make check-final``        pass: lane utilization 64.5%, refit strip 8.64 um
+                            with no rows, SLVT 9.7% lane, 3.0% top, 9.4% all
+                            levels, 87 and 57 spare clusters tied
+``make flat-timing``        pass at SS and FF in both modes, on the base, the
+                            refit and both ECO revisions: setup +24.0 ps (SS,
+                            in a lane), hold +2.2 ps (FF), skew of ``clk``
+                            64.3 ps (SS) and 55.7 ps (FF), mean arrival
+                            600.2 ps and 422.5 ps
+``make scan-shift``         pass: 16 of 16 chains in each revision
+``make fourstate``          pass: no control output unknown in 150 cycles
+``make fourstate-final``    pass on the lane, the base and the refit
+``make eq``                 pass: lane, base and refit against the RTL, the
+                            refit against the base, both ECO revisions
+                            against the patched RTL, and the refit's ECO
+                            against the base's ECO
+``make check-route``        pass on all five, no router violation
+=========================== ====================================================
+
+The run ended at 16:44 UTC, after 1 h 46 min, with ``make signoff: failed:
+signoff-revisions``, for the base's stopped run alone.
+
+Release bars
+------------
+
+The lane's ``--release`` run passed, with ``release`` true and no check
+left unrun::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``--release`` runs of both ECO revisions started at 16:42 UTC, beside
+the base's repeated whole run, on 4 cores each. At 17:00 their DRC had read
+about 50 of 402 and 378 windows, so they could not end before the session's
+landing, and they were stopped unfinished. No ``--release`` run of the base
+or the refit was started. Release 1.2 therefore has no release verdict for
+the four top configurations.
+
+The base's whole run, repeated by hand in the release checkout from 15:55
+UTC on 3 cores after the kernel had stopped it in ``make signoff``, passed
+at 17:27 UTC, with the lock check and the record check (20 of 20 figures)
+passed::
+
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So every level and revision of release 1.2 has passed a whole sign-off run
+from this clean checkout, but ``make signoff`` did not pass as one run, and
+only the lane has passed ``--release``. The next release run starts from a
+clean checkout of a commit that has e98e814's two-at-a-time rule.
+
+Not run or not judged
+---------------------
+
+* ``--release`` on the base, the refit and both ECO revisions.
+* The landing checks ran on commit 708de2f, not in the release checkout
+  (below).
+* DRC read the default sample of windows only (402 of the base's 2,006, 378
+  of the refit's 1,888).
+
+Landing checks
+--------------
+
+The landing checks (``.ci/run``) ran with an empty home folder on a clean
+checkout of commit 708de2f, whose build inputs are those of the release
+commit but for the make rule that dee7132 added for the ECO revisions'
+sign-off, which the landing checks don't run: ``ci: 19 passed, 0 failed`` in
+54 minutes on 6 threads, beside the working build's sign-off runs. The ECO
+stage runs in the ``route`` step (``make final``, 148 s for the lane's and
+the top's routing, both revisions and both ECO revisions), and the ECO's
+testbench in the ``eco-bench`` step (106 s, eleven runs).
+
 Release 1.1 run (run 27)
 ========================
 
