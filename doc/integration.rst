@@ -116,8 +116,9 @@ the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` on release 1.2's layout, run 30). They hold for both
-revisions and both ECO revisions, whose trees are the same.
+(``make flat-timing`` on release 1.2's layout, run 30, and again in its
+release run, run 32). They hold for both revisions and both ECO revisions,
+whose trees are the same.
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
@@ -347,8 +348,8 @@ spare flop that a fix uses must join the clock tree, which that fix's
 
 The block's clock arrives earlier than in release 1.1, because the lane's
 tree was built again around its spares. Balance your tree to these figures
-(``make flat-timing`` on release 1.2's layout, run 30; the ECO changes no
-clock net):
+(``make flat-timing`` on release 1.2's layout, run 30, and again in its
+release run, run 32; the ECO changes no clock net):
 
 =================================== =================== ======================
 Figure                              Release 1.1         Release 1.2

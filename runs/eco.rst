@@ -186,10 +186,20 @@ No net lies outside every window read, so no further seed was drawn. The
 parts of those 13 and 15 nets outside the windows were read by the router's
 own DRC alone, which found no violation on either revision.
 
+Release run
+-----------
+
+The release run (run 32, ``runs/release.rst``) rebuilt both ECO revisions
+byte for byte from a clean checkout of commit 612a985, and both gave
+SIGNOFF PASS in whole runs and with ``--release``. Their release runs' DRC
+read the same windows as above (402 and 378), and ``flow/eco_drc_windows.py``
+sorted the patch's nets as above: 45 wholly and 13 partly on the base's ECO,
+43 and 15 on the refit's, none outside every window read.
+
 What stays open
 ---------------
 
-Release 1.2 is not yet declared: its release run (a clean checkout's ``make
-signoff`` and then ``--release`` on all five configurations) has not been
-made. The block's mean clock arrival moved 34.7 ps earlier at SS and 19.9 ps
-at FF, which the integration notes state as an interface change.
+The block's mean clock arrival moved 34.7 ps earlier at SS and 19.9 ps at
+FF, which the integration notes state as an interface change. The event
+that a clearing write keeps is shown by the equivalence proofs, not by the
+conservation test.

@@ -434,6 +434,17 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,471
      - `release <release.rst>`_
+   * - 32
+     - 612a985
+     - ``cabac_lane``, ``afyon_cabac``, base, refit and both ECOs
+     - release 1.2 release run: clean checkout, ``make signoff`` passed every step with SIGNOFF PASS for all five; ``--release`` SIGNOFF PASS on all five (the refit's repeated after the command's own mutant check stopped on a busy script file)
+     - as run 30 (final DEFs byte for byte equal)
+     - 0
+     - as run 30
+     - 0
+     - 0
+     - 135,471
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -468,6 +479,12 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
+
+Run 32 is the release run of release 1.2 (commit 612a985): ``make
+signoff`` from a clean checkout, running the top configurations two at a
+time, passed every step, and ``--release`` runs of all five configurations
+gave SIGNOFF PASS; its final DEFs equal run 30's byte for byte
+(``runs/release.rst``).
 
 Run 31 is release 1.2's first release run (commit dee7132). It rebuilt
 every layout byte for byte as run 30, but four top sign-off runs side by

@@ -1,8 +1,160 @@
+Release 1.2 run (run 32)
+========================
+
+Release 1.2 is declared on this run. It ran on commit 612a985, whose build
+inputs are those of commit e98e814 (612a985 changes records only): a clean
+checkout, with an empty build folder and the specification's locked files
+beside it, ran ``make signoff`` (``THREADS=8``, the lane's sign-off on 14
+cores, then the base, the refit and both ECO revisions two at a time on 7
+cores each, then the own checks), and then the sign-off command with
+``--release`` on each of the five configurations. It started at 18:13 UTC.
+No other run shared the machine. The most memory in use, sampled each
+minute, was 39 GB of 47, with two top runs and the lane's release run side
+by side.
+
+Rebuild
+-------
+
+``make final views`` rebuilt both levels from synthesis to GDS, the refit,
+the ECO stage on the base and on the refit, and the views of all five. The
+final DEFs equal those of run 30 in the working build and of run 31 byte for
+byte (MD5 ``f9ea5fa5`` lane, ``0ba3892e`` base, ``8971147a`` refit,
+``39fb1346`` base ECO, ``8dda9c4f`` refit ECO). The 30 hand-off constraints
+files passed their check, with no negative slack, and both pin comparisons
+(the refit against the base, the refit's ECO against the base's ECO)
+passed::
+
+    PASS  pins: north, west and east pins keep their coordinates; south pins keep order and pitch and move 8.640 um with the edge
+
+Sign-off in ``make signoff``
+----------------------------
+
+::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-base_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In each, the lock check compared the project with the specification's
+locked files, and the record check compared the figures with
+``runs/signoff.csv`` (19 figures for the lane, 20 for each top
+configuration) and passed.
+
+Own checks in ``make signoff``
+------------------------------
+
+=========================== ====================================================
+Check                       Result
+=========================== ====================================================
+``make check-final``        pass: channels 8.04 um, lane utilization 64.5%,
+                            refit strip 8.64 um (5.14%) with no rows, SLVT
+                            9.7% lane, 3.0% top, 9.4% all levels; 87 lane
+                            and 57 top spare clusters, inputs tied, outputs
+                            open; every scan flop on a chain, spare flops
+                            left out
+``make flat-timing``        pass at SS and FF in both modes on the base, the
+                            refit and both ECO revisions, with an empty
+                            pending list: setup +24.0 ps (SS, in a lane), hold
+                            +2.2 ps (FF), skew of ``clk`` 64.3 ps (SS) and
+                            55.7 ps (FF), mean arrival 600.2 ps and 422.5 ps
+``make scan-shift``         pass: 16 of 16 chains in the base and in the
+                            refit (6,324, 6,315 and 6,316 long); the ECO
+                            revisions were not shifted
+``make fourstate``          pass: no control output unknown in 150 cycles
+``make fourstate-final``    pass on the lane, the base and the refit
+``make eq``                 pass: lane, base and refit against the RTL, the
+                            refit against the base, both ECO revisions
+                            against the patched RTL, and the refit's ECO
+                            against the base's ECO
+``make check-route``        pass on all five, no router violation
+=========================== ====================================================
+
+The step ended at 19:46 UTC after 5,589 s with ``make signoff: every step
+passed``.
+
+Release bars
+------------
+
+The lane's ``--release`` run started once its whole run had ended, beside
+``make signoff``, on 2 cores (3,143 s). The top runs followed ``make
+signoff``: the base and the refit side by side on 7 cores each (2,090 s for
+the base), then both ECO revisions side by side on 7 each (2,068 s and
+2,037 s), then the refit's again, alone on 14 cores (1,182 s). The run
+ended at 21:16 UTC, 3 h 2 min after it started::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-base_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The refit's first ``--release`` run ended after 1,681 s with ``SIGNOFF
+FAIL afyon_cabac-refit (not signed off): 30 passed; failed: mutants``. Its
+mutant check had stopped before any mutant ran, on an error of the sign-off
+command's own::
+
+    ERROR mutants      0 of 1 items passed, 380 s
+        error run: the bench did not start: prlimit: failed to execute .../release_refit/mutants/bench0/test=reg_reset,verilator+rand+reset+2,verilator+seed+11.sh: Text file busy
+
+The command could not start a script that it had just written (the
+system's "text file busy" error, which a file still open for writing
+gives). Every other check of that run passed, DRC included. Nothing in the
+checkout changed, and the refit's ``--release`` run was repeated in its own
+folder once the ECO revisions' runs had ended; it passed, and the line
+above is the repeat's. Both reports stay in the release build
+(``release_refit`` and ``release_refit2``).
+
+Each passing ``report.json`` has ``release`` true and no check left unrun.
+The lock check passed in each, and the record check compared every figure
+with ``runs/signoff.csv`` and passed. Lines of the base ECO's run::
+
+    PASS  frozen       8 of 8 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  rtl          6 of 6 items passed, 219 s
+    PASS  mutants      2 of 2 items passed, 1747 s
+    PASS  drc          3 of 3 items passed, 2065 s
+        note: the deck ran on 402 of the die's 2006 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+
+The mutant draws gave the figures of the whole runs: the top caught 30 of
+30 and 18 of 20 control in the base and in both ECO revisions (the ECO
+revisions' on the patched RTL), the lane 26 of 30 and 14 of 20 control.
+The ECO revisions' goals held no cell added, removed, moved or resized
+(0 each), and ``frozen`` found no change to the base layers, the pins, the
+outline, the clock tree or the held masks (M6, M7, V5 and V6 in the base's
+ECO; M5 to M7 and V4 to V6 in the refit's).
+
+DRC windows and the ECO
+-----------------------
+
+The release runs' DRC read the default sample of windows: 37 of the lane's
+182, 402 of the base's and the base ECO's 2,006, and 378 of the refit's and
+the refit ECO's 1,888. ``flow/eco_drc_windows.py`` set the 58 nets of the
+patch against the windows that each ECO revision's release run read: on the
+base's ECO, 45 lie wholly in windows read and 13 partly; on the refit's ECO,
+43 wholly and 15 partly; none lies outside every window read, so no further
+seed was drawn. The parts outside the windows were read by the router's own
+DRC alone (``make check-route``, no violation). The nets are named in
+``runs/eco.rst``.
+
+Not run or not judged
+---------------------
+
+* DRC read the default sample of windows (seed 0) only.
+* ``make scan-shift`` shifted the base's and the refit's chains, not the
+  ECO revisions'.
+* The full-load power figures stay those of release 1.1's ``--only power``
+  runs (``runs/power.rst``); none was run on release 1.2's layouts.
+* The landing checks (``.ci/run``) were not run in the release checkout.
+
 Release 1.2 run (run 31), not completed
 =======================================
 
-Release 1.2 is not declared. This run is its first release run, on commit
-dee7132: a clean checkout, with an empty build folder and the
+Release 1.2 was not declared on this run, its first release run, on
+commit dee7132: a clean checkout, with an empty build folder and the
 specification's locked files beside it, ran ``make signoff`` (``THREADS=8``,
 the lane's sign-off on 14 cores, then the base, the refit and both ECO
 revisions side by side on 4 cores each, then the own checks). It started at
@@ -79,8 +231,8 @@ The ``--release`` runs of both ECO revisions started at 16:42 UTC, beside
 the base's repeated whole run, on 4 cores each. At 17:00 their DRC had read
 about 50 of 402 and 378 windows, so they could not end before the session's
 landing, and they were stopped unfinished. No ``--release`` run of the base
-or the refit was started. Release 1.2 therefore has no release verdict for
-the four top configurations.
+or the refit was started. Run 31 therefore gave no release verdict for the
+four top configurations.
 
 The base's whole run, repeated by hand in the release checkout from 15:55
 UTC on 3 cores after the kernel had stopped it in ``make signoff``, passed
