@@ -148,7 +148,20 @@ Not run or not judged
   ECO revisions'.
 * The full-load power figures stay those of release 1.1's ``--only power``
   runs (``runs/power.rst``); none was run on release 1.2's layouts.
-* The landing checks (``.ci/run``) were not run in the release checkout.
+* The landing checks (``.ci/run``) were not run in the release checkout
+  (below).
+
+Landing checks
+--------------
+
+The landing checks (``.ci/run``) ran after the release run, alone on the
+machine, with an empty home folder, on a clean checkout of commit 636f482,
+which adds these records to 612a985 and changes no build input: ``ci: 19
+passed, 0 failed`` in 2,470 s (41 min) on 8 threads. The ECO stage runs in
+the ``route`` step (``make final``, 101 s for the lane's and the top's
+routing, both revisions and both ECO revisions), and the ECO's testbench in
+the ``eco-bench`` step (99 s, eleven runs). The longest step is the top's
+function sign-off (mutants and coverage, 886 s).
 
 Release 1.2 run (run 31), not completed
 =======================================
