@@ -93,10 +93,13 @@ $(REFIT_BUILD)/eq_base/passed: $(REFIT_EQ_STAMP) $(REFIT_EQ_NETLIST) $(TOP_EQ_NE
 	    bash tools/eq.sh $(TOP_LEVEL) $(REFIT_EQ_NETLIST) $(@D)
 	touch $@
 
-# Sources of the ECO
-# A copy of the sources with the ECO's patches applied, so that the frozen
+# Sources of a late change made as an ECO
+# A copy of the sources with the patches in eco/ applied, so that the frozen
 # RTL, testbench and case files stay as they are and make still rebuilds
-# the base.
+# the base. Release 1.2's read-clear change went this way and is in the
+# sources since release 1.3, so eco/ holds no patch now, and these targets
+# and the ECO stage of the layout are kept as the procedure for the next
+# change. No other target runs them.
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl sim tb model constraints tests/cases
@@ -148,9 +151,9 @@ $(BUILD)/$(TOP_LEVEL)_refit_eco/eq_base/passed: $(REFIT_ECO_NETLIST) $(BASE_ECO_
 
 eco-sources: $(ECO_SRC)/applied
 
-# The ECO's testbench on the patched RTL, with the conservation run
+# The ECO's testbench on the patched RTL
 eco-bench: $(ECO_SRC)/applied
-	BENCH_BUILD=$(BUILD)/eco/bench bash tests/run_bench.sh --source $(ECO_SRC) --add-run "+test=conservation"
+	BENCH_BUILD=$(BUILD)/eco/bench bash tests/run_bench.sh --source $(ECO_SRC)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -158,7 +161,7 @@ eco-eq: $(BUILD)/$(TOP_LEVEL)_eco/eq/passed $(BUILD)/$(TOP_LEVEL)_refit_eco/eq/p
 	$(BUILD)/$(TOP_LEVEL)_refit_eco/eq_base/passed
 
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq eco-sources eco-bench eco-synth eco-eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-base-eco signoff-refit-eco signoff-revisions clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq eco-sources eco-bench eco-synth eco-eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-revisions clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -172,7 +175,7 @@ top-eq: $(BUILD)/$(TOP_LEVEL)/eq/passed
 
 refit-eq: $(REFIT_BUILD)/eq/passed $(REFIT_BUILD)/eq_base/passed
 
-eq: lane-eq top-eq refit-eq eco-eq
+eq: lane-eq top-eq refit-eq
 
 # Four-state reset check of the RTL: no control output unknown after reset
 fourstate:
@@ -219,18 +222,9 @@ signoff-top:
 signoff-refit:
 	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
 
-# The ECO's configurations read the patched sources and their synthesis
-signoff-base-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
-	signoff run signoff/$(TOP_LEVEL).base_eco.toml -j $(SIGNOFF_JOBS)
-
-signoff-refit-eco: $(ECO_SRC)/applied $(ECO_NETLIST)
-	signoff run signoff/$(TOP_LEVEL).refit_eco.toml -j $(SIGNOFF_JOBS)
-
-# Both revisions and their ECOs, two at a time, each on SIGNOFF_JOBS cores
-# Four top runs side by side ran out of the machine's 47 GB, and the kernel
-# stopped one of them.
+# Both revisions side by side, each on SIGNOFF_JOBS cores
 signoff-revisions:
-	$(MAKE) -k -j 2 -O signoff-top signoff-refit signoff-base-eco signoff-refit-eco
+	$(MAKE) -k -j 2 -O signoff-top signoff-refit
 
 # Empty the build folder, which is a link, but keep the link itself
 clean:

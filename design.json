@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_reg",
@@ -65,7 +65,8 @@
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=workload",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=conservation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,11 +58,11 @@ set_output_delay {*}$port_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # no hold check.
 
 # Bound the core reset into its synchronizer
-set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Bound the register port reset into its synchronizer
-set_max_delay 952 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # Register port crossings
@@ -86,9 +86,9 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered]
 }
 
 # Bound the functional paths from clk_reg into clk
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk_reg] -to $clk_data_pins
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to $clk_data_pins
 set_false_path -hold -from [get_clocks clk_reg] -to $clk_data_pins
 
 # Bound the functional paths from clk into clk_reg
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to $clk_reg_data_pins
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $clk_reg_data_pins
 set_false_path -hold -from [get_clocks clk] -to $clk_reg_data_pins

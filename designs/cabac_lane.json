@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -53,7 +53,8 @@
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=workload",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=conservation"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane3"

@@ -374,3 +374,91 @@ the first review's S1 to S5.
      - ``make check-floorplan`` and ``make scan-shift`` on release 1.2's
        layouts; the check failing on an unstitched functional flop
        (``runs/own_checks.rst``)
+
+Release 1.3: the 1.2 GHz speed grade
+------------------------------------
+
+The plan for release 1.3 (both revisions closed at 833 ps, the read-clear
+counters folded into the RTL, power goals as energy per core cycle) was read
+by one reviewer against the requirements, the plan, release 1.2's
+specification, constraints, run records and sources, and the sign-off
+command's notes on timing, function and power. Its findings are numbered T1
+to T6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the plan
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Release 1.2's port inputs had +41.1 ps (``cmt_data``) to +67.6 ps
+       (``cand_valid``) at 952 ps, so -51 to -78 ps at 833 ps with the
+       430, 500 and 380 ps budgets kept. The port register sits at its pin,
+       and the path pays 5% OCV on the whole clock insertion (about 60 ps at
+       a 600 ps mean arrival) and its hold padding at SS speed.
+     - serious
+     - The core port budgets keep their share of the period (45.168%,
+       39.916% and 52.521%), because the neighbouring blocks run on the same
+       clock. The block's mean clock arrival is brought down, and each
+       input's hold padding is sized to its own need.
+     - sign-off ``slack`` on the port paths at 833 ps, and the mean arrival
+       from ``make flat-timing``
+   * - T2
+     - A second binarizer stage moves the first bin to edge 4 + h, so lanes
+       0 and 7 reach 21 cycles. A stage in the dispatcher or fork then gives
+       22, one in the return path 25, and one in the commit or hold
+       write-back frees the hold slot a cycle late, so the locked commits
+       case (deadline 18 - 2h) codes a batch every 13 cycles.
+     - serious
+     - Only the binarizer may take a stage. Every other class is
+       restructured within its own cycle, with the rest from threshold and
+       sizing.
+     - the testbench's ``latency_cycles`` and ``batch_cycles`` figures and
+       their goals
+   * - T3
+     - ``BEATS`` split at bit 16 with a registered carry, at 0x0000FFFF: a
+       beat leaves the low half at 0 with the carry pending, a read in the
+       next cycle returns 0 and restarts, and the carry is lost or added to
+       the new count. The workload never counts past bit 10.
+     - serious
+     - Counters keep whole carry chains. Only their decode and strobe side
+       may be retimed, and a retimed unit is proved sequentially equal to
+       the folded RTL.
+     - ``make regs-test`` (the counters' unit testbench with its mutants),
+       and the sequential proof of any retimed unit
+   * - T4
+     - With the reach taken from the tenth-percentile slack less 45 ps, the
+       lane's west region falls to 0 to 3 um at 833 ps. Keeping the old
+       reach needs about 534 clusters against 87, about 600 um\ :sup:`2`
+       more against about 246 um\ :sup:`2` left under 66%.
+     - serious
+     - Spares keep release 1.2's grid and area. The reach table is derived
+       again at 833 ps, and the specification lists the regions whose reach
+       falls below the half-pitch, where a late fix must bring its own
+       timing fix.
+     - ``make check-final`` (utilization) and the reach table from
+       ``flow/spare_reach.tcl`` at 833 ps
+   * - T5
+     - A block exactly at 134.23 pJ a cycle at 833 ps with about 9.5 mW of
+       leakage draws about 142.2 mW at 952 ps, above release 1.1's 141.0 mW,
+       because leakage does not scale with the clock.
+     - minor
+     - The plan no longer claims that one layout meets the 952 ps power
+       goals. The record gives the power at 952 ps as dynamic energy over
+       0.952 ns plus leakage.
+     - sign-off ``power`` (leakage and total) in the release record
+   * - T6
+     - ``rst_reg_n`` falls after the request is seen in the ``clk`` domain
+       and before the port is marked dead: the access is performed and
+       restarts the counter, while the register port's reset clears the
+       read data and the acknowledge, so the count never reaches software.
+     - minor
+     - The interface states that a read abandoned by a register-port reset
+       may or may not restart its counter, and the conservation claim
+       excludes runs with a register-port reset.
+     - the testbench's ``reg_reset`` run and the interface's register map
+       and reset table

@@ -168,20 +168,23 @@ Ports
 -----
 
 The budgets that the block assumes of its neighbours are the time outside
-the block, counted from the mean clock arrival. Every ``-min`` delay is 0, the
+the block, counted from the mean clock arrival. From release 1.3 on, the core
+port budgets are shares of the ``clk`` period, because the neighbouring blocks
+run on the same clock. At 952 ps they were the specification's 430, 380 and
+500 ps, and at 833 ps they are as below. Every ``-min`` delay is 0, the
 driving cell is ``BUFx2_ASAP7_75t_L`` and the load is 10 fF.
 
 =============================================== ======= =======================
 Ports                                           Clock   Budget outside, func
 =============================================== ======= =======================
-``cand_valid``, ``cand_data`` (in)              clk     430 ps
-``cand_ready`` (out)                            clk     430 ps
-``res_valid``, ``res_data`` (out)               clk     380 ps
-``res_ready`` (in)                              clk     380 ps
-``cmt_valid``, ``cmt_data`` (in)                clk     500 ps
+``cand_valid``, ``cand_data`` (in)              clk     376.25 ps (45.168%)
+``cand_ready`` (out)                            clk     376.25 ps (45.168%)
+``res_valid``, ``res_data`` (out)               clk     332.5 ps (39.916%)
+``res_ready`` (in)                              clk     332.5 ps (39.916%)
+``cmt_valid``, ``cmt_data`` (in)                clk     437.5 ps (52.521%)
 ``reg_*`` (in and out)                          clk_reg 2.0 ns
-``scan_in``, ``scan_out[14:0]``                 clk     381 ps
-``scan_out[15]``                                clk_reg 381 ps
+``scan_in``, ``scan_out[14:0]``                 clk     333.2 ps (40%)
+``scan_out[15]``                                clk_reg 333.2 ps (40%)
 =============================================== ======= =======================
 
 In shift mode every port gets 4.0 ns. ``res_ready`` drives the load enable of

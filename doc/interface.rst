@@ -17,7 +17,7 @@ Clocks and resets
 ============= ====== ============================================================
 Port          Dir    Description
 ============= ====== ============================================================
-``clk``       in     core clock, 1.05 GHz (952 ps)
+``clk``       in     core clock, 1.2 GHz (833 ps)
 ``clk_reg``   in     register port clock, 200 MHz, asynchronous to ``clk``
 ``rst_n``     in     core reset, active low, asynchronous input
 ``rst_reg_n`` in     register port reset, active low, asynchronous input
@@ -399,34 +399,20 @@ Address Name          Access Reset     Fields
 0x020   ``MASKED``    RC     0         beats discarded for a masked lane
 ======= ============= ====== ========= ============================================
 
-RC counters count up by one for each event, wrap at 2\ :sup:`32`, and any
-write clears them. A read leaves them unchanged. Reserved bits read 0. An event in the same cycle as the clearing write is lost.
-A register write takes effect in the ``clk`` domain before ``reg_ack`` rises.
+RC counters count up by one for each event (``DROPPED`` by the number of
+commits that the lanes drop in a cycle, 1 to 8) and wrap at 2\ :sup:`32`.
+Every access to a counter, read or write, restarts it: the access returns the
+count and the counter then holds exactly the events of the ``clk`` cycle in
+which the access was performed. So no event is lost between two reads, and
+the sum of all reads of a counter, plus its last count, equals the events at
+its port. This holds for runs in which ``rst_reg_n`` is not asserted (see
+Resets). Reserved bits read 0. A register write takes effect in the ``clk``
+domain before ``reg_ack`` rises. A read is never performed again after a core
+reset (only a write is), so it clears once.
 
-The ECO revisions (base and refit with the read-clear ECO, which the chip
-takes from release 1.2 on) make the five counters read-clear. The table
-above holds for them with these access types:
-
-======= ============= ============ ==========================================
-Address Name          Access (ECO) Behaviour
-======= ============= ============ ==========================================
-0x010   ``BEATS``     RC (read)    a read returns the count and restarts the
-                                   counter in the same ``clk`` cycle at that
-                                   cycle's events
-0x014   ``RESULTS``   RC (read)    as ``BEATS``
-0x018   ``COMMITS``   RC (read)    as ``BEATS``
-0x01C   ``DROPPED``   RC (read)    as ``BEATS``; the cycle's events are the
-                                   commits that lanes drop in it (0 to 8)
-0x020   ``MASKED``    RC (read)    as ``BEATS``
-======= ============= ============ ==========================================
-
-A read of a counter samples it in the cycle in which the ``clk`` side performs
-the access, and the counter then holds exactly the events of that cycle, so
-the sum of all reads of a counter equals the events at its port, with none
-lost between reads. A write clears a counter too and keeps its cycle's
-events. Reads of the other registers, the addresses, reset values and the
-handshake are the same in every revision. A read is never performed again
-after a core reset (only a write is), so it clears once.
+Release 1.2's base and refit layouts left the counters unchanged on a read and
+cleared them on a write, and its ECO revisions, which the chip took, behaved
+as this table. From release 1.3 on, read-clear is the design's own behaviour.
 
 Register port handshake
 -----------------------
@@ -440,7 +426,7 @@ The register port uses a four-phase handshake on ``clk_reg``:
 #. The requester drops ``reg_req``.
 #. The block drops ``reg_ack``. A new request may start once ``reg_ack`` is 0.
 
-An access takes about 7 ``clk_reg`` cycles at the 200 MHz and 1.05 GHz clocks. ``reg_rdata`` holds its value
+An access takes about 7 ``clk_reg`` cycles at the 200 MHz and 1.2 GHz clocks. ``reg_rdata`` holds its value
 until the next access.
 
 Resets
@@ -466,7 +452,10 @@ Reset         Minimum low time     Effect
                                    ``clk_reg`` domain is cleared: ``reg_ack`` is 0 from the
                                    third ``clk_reg`` edge, and a request in
                                    progress is abandoned. A write in
-                                   progress may or may not take effect.
+                                   progress may or may not take effect, and
+                                   an abandoned read of a counter may or may
+                                   not have restarted it, so its count can
+                                   be lost.
 ============= ==================== =========================================
 
 A transfer that completes at one of the first three rising edges of ``clk``

@@ -39,7 +39,7 @@ Clocks, resets and modes
 ============ =========== =========== ============ ==============================
 Clock        Port        ``func``    ``shift``    Holds
 ============ =========== =========== ============ ==============================
-``clk``      ``clk``     0.952 ns    10 ns        lanes, dispatcher, collector,
+``clk``      ``clk``     0.833 ns    10 ns        lanes, dispatcher, collector,
                                                   commit, register file
 ``clk_reg``  ``clk_reg`` 5.0 ns      10 ns        register port front end
 ============ =========== =========== ============ ==============================
@@ -47,7 +47,11 @@ Clock        Port        ``func``    ``shift``    Holds
 The clocks are asynchronous in ``func``. Uncertainty is 29 ps for setup and
 8 ps for hold in both modes, and timing is signed off at SS (0.63 V, 100 C)
 and FF (0.77 V, 0 C) with 5% OCV. Every crossing and asynchronous input is
-bounded by ``set_max_delay`` of at most 0.952 ns.
+bounded by ``set_max_delay`` of at most one core period, 0.833 ns.
+
+Release 1.3 is the 1.2 GHz speed grade (833 ps, 9,800 cycles per CTU at the
+8K60 CTU rate). Releases up to 1.2 ran ``clk`` at 1.05 GHz (952 ps), and the
+figures of those releases in ``runs/`` are at that period.
 
 ``shift`` mode has ``scan_en`` at 1 and both clocks at 100 MHz from the
 tester, in phase and timed together. Every flip-flop is a scan flip-flop, and
@@ -359,18 +363,18 @@ Every spine hop starts at a flip-flop in one lane (or in the top's centre
 logic) and ends at a flip-flop in the next lane within one cycle. The pin plan
 puts a lane's spine outputs on the far half of its edge from the neighbour's
 inputs, so a hop's wire is up to 90 um (84 um on the forward spine, 69 um on
-the return spine). Of the 952 ps, 29 ps go to setup uncertainty, 120 ps to
+the return spine). Of the 833 ps, 29 ps go to setup uncertainty, 120 ps to
 the skew between the partitions' clock trees and 40 ps to that wire, which
-leaves 763 ps inside the two partitions. An output comes straight from a
-flip-flop and gets 270 ps; an input, which may pass the enable logic of a
-skid buffer or queue, gets 493 ps. The budgets outside the lane's ports are
-therefore 430 ps on inputs (952 − 29 − 493) and 653 ps on outputs
-(952 − 29 − 270). The straps, the reset stage, the register file links and
-the scan segments take the same budgets. In shift mode every lane port gets
-4.0 ns.
+leaves 644 ps inside the two partitions. An output comes straight from a
+flip-flop and keeps the 270 ps that it had at 952 ps, and an input, which may
+pass the enable logic of a skid buffer or queue, gets the other 374 ps. The
+budgets outside the lane's ports are therefore 430 ps on inputs
+(833 − 29 − 374) and 534 ps on outputs (833 − 29 − 270). The straps, the
+reset stage, the register file links and the scan segments take the same
+budgets. In shift mode every lane port gets 4.0 ns.
 
 The top's scan ports, which the specification budgets only in shift mode,
-take 381 ps (40% of the period) in function mode, and the top's functional
+take 40% of the period (333.2 ps) in function mode, and the top's functional
 ports take 4.0 ns in shift mode.
 
 Clock plan
@@ -382,7 +386,7 @@ each lane's north edge) and the top's own registers. The trunk is six SLVT
 buffers about 150 um apart, which later repair must leave as they are. Port
 budgets count from the mean clock arrival at the registers, so the insertion
 delay does not eat them, but the port registers must sit within 5% of the
-period (48 ps) of that mean. The reference register of an input's budget
+period (41.65 ps) of that mean. The reference register of an input's budget
 shares no clock path with the capturing one in the timer, so 5% OCV each way
 on the whole insertion delay goes into every input's hold need at FF and
 its setup at SS. A shorter tree is therefore worth margin at the ports.

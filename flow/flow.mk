@@ -96,7 +96,7 @@ top-final: $(TOP)/final/afyon_cabac.gds
 place: lane-place top-place
 route: lane-route top-route
 eco: lane-eco top-eco
-final: lane-final top-final refit-final eco-final
+final: lane-final top-final refit-final
 
 # Lane floorplan, power grid and scan swap
 $(LANE)/floorplan/scan_swap.odb: $(LANE_FLOORPLAN_STAMP) $(LANE)/synth/cabac_lane.v
@@ -261,8 +261,10 @@ $(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef: $(ECO_VIEWS_STAMP) $(REFIT_ECO)/
 	    --report $(VIEWS)/afyon_cabac_refit_eco/pin_comparison.rpt
 
 views: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
-	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef $(VIEWS)/afyon_cabac_eco/afyon_cabac.lef \
-	$(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef
+	$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
+
+# Views of ECO revisions, when a late change is made as an ECO
+eco-views: $(VIEWS)/afyon_cabac_eco/afyon_cabac.lef $(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef
 
 # Hold both placed levels to the floorplan and scan targets
 check-floorplan: $(LANE)/place/detail.odb $(TOP)/place/detail.odb
@@ -277,11 +279,10 @@ FLAT_PNR := $(subst -threads $(THREADS),-threads 4,$(PNR))
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac.lef \
-		$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef $(VIEWS)/afyon_cabac_eco/afyon_cabac.lef \
-		$(VIEWS)/afyon_cabac_refit_eco/afyon_cabac.lef
-	@mkdir -p build/flat build/flat_refit build/flat_eco build/flat_refit_eco
+		$(VIEWS)/afyon_cabac_refit/afyon_cabac.lef
+	@mkdir -p build/flat build/flat_refit
 	@status=0; \
-	for build in afyon_cabac afyon_cabac_refit afyon_cabac_eco afyon_cabac_refit_eco; do \
+	for build in afyon_cabac afyon_cabac_refit; do \
 		dir=build/flat$${build#afyon_cabac}; \
 		revision=$$(case $$build in *refit*) echo refit ;; *) echo base ;; esac); \
 		for run in $(FLAT_RUNS); do \
@@ -301,10 +302,9 @@ flat-timing: $(VIEWS)/cabac_lane/cabac_lane.lef $(VIEWS)/afyon_cabac/afyon_cabac
 
 # Gate each routed level on its constraints, timing, macros, supplies,
 # wires and router DRC, and run both levels before failing
-check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.odb \
-		$(BASE_ECO)/final/afyon_cabac.odb $(REFIT_ECO)/final/afyon_cabac.odb
+check-route: $(LANE)/final/cabac_lane.odb $(TOP)/final/afyon_cabac.odb $(REFIT)/final/afyon_cabac.odb
 	@failed=0; \
-	for build in cabac_lane afyon_cabac afyon_cabac_refit afyon_cabac_eco afyon_cabac_refit_eco; do \
+	for build in cabac_lane afyon_cabac afyon_cabac_refit; do \
 		level=$$(case $$build in cabac_lane) echo cabac_lane ;; *) echo afyon_cabac ;; esac); \
 		revision=$$(case $$build in *refit*) echo refit ;; *) echo base ;; esac); \
 		eco_start=$$(case $$build in *_eco) echo "ECO_START=build/$${build%_eco}/final/afyon_cabac.odb" ;; esac); \
@@ -350,7 +350,9 @@ $(TOP)/final/afyon_cabac.odb $(TOP)/final/afyon_cabac.def $(TOP)/final/afyon_cab
 # The patch is written from each revision's own final netlist onto its spare
 # cells, the touched nets are routed again on M2 to M4, and the result goes
 # through the same final step as the revisions, each in a build folder of
-# its own.
+# its own. Release 1.2 made its read-clear change this way, and the stage is
+# kept for the next late change, whose patch generator takes the place of
+# flow/eco_patch.py. No other target runs it.
 ECO_STAGE_STAMP := $(call stamp,afyon_cabac_eco.stage,$(TOP_SETTINGS) flow/eco_spares.tcl flow/eco_patch.py \
 	$(PNR_HOOKS),$(PNR_ID))
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -378,7 +380,7 @@ $(BASE_ECO)/final/afyon_cabac.odb $(BASE_ECO)/final/afyon_cabac.def $(BASE_ECO)/
 $(REFIT_ECO)/final/afyon_cabac.odb $(REFIT_ECO)/final/afyon_cabac.def $(REFIT_ECO)/final/afyon_cabac.v: \
 	$(REFIT_ECO)/final/afyon_cabac.gds ;
 
-.PHONY: eco-base eco-refit eco-final
+.PHONY: eco-base eco-refit eco-final eco-views
 eco-base: $(BASE_ECO)/final/afyon_cabac.gds
 eco-refit: $(REFIT_ECO)/final/afyon_cabac.gds
 eco-final: eco-base eco-refit

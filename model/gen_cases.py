@@ -51,6 +51,9 @@ OP_READ_EITHER = 0x45
 OP_XFER_CORE_RESET = 0x46
 OP_READ_OUTCOME = 0x47
 OP_READ_STATUS = 0x48
+OP_READ_TALLY = 0x49
+OP_TALLY_START = 0x4A
+OP_TALLY_CHECK = 0x4B
 
 RES_ON = 0
 RES_RANDOM = 1
@@ -77,6 +80,7 @@ RESULTS = 0x014
 COMMITS = 0x018
 DROPPED = 0x01C
 MASKED = 0x020
+COUNTERS = (BEATS, RESULTS, COMMITS, DROPPED, MASKED)
 
 QPS = [0, 1, 8, 15, 16, 17, 22, 27, 32, 37, 42, 51, 63]
 
@@ -490,6 +494,29 @@ def read_status(script, held_beats):
 def start(script, message):
     script.barrier()
     script.say(message)
+
+
+def read_counters(script, rng, count, longest_gap, deck=COUNTERS, writes=()):
+    """Read counters at random times, every address once per pass through the deck."""
+    addresses = []
+    while len(addresses) < count:
+        addresses += rng.sample(deck, len(deck))
+    ops = [(OP_READ_TALLY, address, 0) for address in addresses[:count]]
+    for address, value in writes:
+        ops.insert(rng.randint(0, len(ops)), (OP_WRITE, address, value))
+    for code, address, value in ops:
+        script.delay(REGPORT, rng.randint(0, longest_gap))
+        script.op(REGPORT, code, address, value)
+
+
+def check_counters(script):
+    """Read each counter once its last events have arrived, then compare the sums."""
+    script.delay(REGPORT, 6)
+    for address in COUNTERS:
+        script.op(REGPORT, OP_READ_TALLY, address)
+    script.op(REGPORT, OP_TALLY_CHECK)
+    for address in COUNTERS:
+        script.op(REGPORT, OP_READ_COUNTER, address)
 
 
 # Runs
@@ -1357,6 +1384,8 @@ def run_workload(copies):
     script = Script("workload", copies, seed=97)
     script.sustained_used = [0] * 8
     rng = script.rng
+    # Draw the reads from their own generator, so the beats do not depend on them
+    reads = random.Random(103)
     start(script, "workload: latency of eight-bin beats on idle lanes")
     for lane in range(8):
         for _ in range(2):
@@ -1381,6 +1410,7 @@ def run_workload(copies):
         start(script, "workload: eight lanes under load, commits %s cycles after res_valid"
               % "/".join(str(delay) for delay in delays))
         sustained(script, range(8), delays, 48, identifier)
+        read_counters(script, reads, 7, 5)
         script.barrier()
         measure(script, identifier, int(round(fraction * 100)))
         identifier += 1
@@ -1392,11 +1422,73 @@ def run_workload(copies):
             start(script, "workload: lane %d alone, commits %d cycles after res_valid"
                   % (lane, delay))
             sustained(script, [lane], [delay] * 8, 22, identifier)
+            read_counters(script, reads, 2, 15)
             script.barrier()
             measure(script, identifier, int(round(100 * delay / deadline(lane))), lane,
                     figure=offset == 0)
             identifier += 1
     script.op(CONTROL, OP_BATCH_FIGURE)
+    check_counters(script)
+    script.barrier()
+    script.finish()
+    return script
+
+
+def run_conservation(copies):
+    script = Script("conservation", copies, seed=149)
+    script.sustained_used = [0] * 8
+    rng = script.rng
+    start(script, "conservation: counters cleared by writes while the block is idle")
+    for lane in range(8):
+        lane_stream(script, lane, 3)
+        settle_lane(script, lane)
+    script.commit_unknown(3, thread=script.commit_thread(3))
+    script.barrier()
+    script.delay(REGPORT, 6)
+    for address in COUNTERS:
+        script.op(REGPORT, OP_WRITE, address, rng.getrandbits(32))
+        script.op(REGPORT, OP_READ_COUNTER, address)
+    script.op(REGPORT, OP_TALLY_START)
+
+    delays = [max(2, round(deadline(lane) * 0.5)) for lane in range(8)]
+    start(script, "conservation: eight lanes at full rate, counters read at random")
+    sustained(script, range(8), delays, 60, 1)
+    read_counters(script, rng, 15, 6, writes=((CTRL, 1), (LANE_MASK, 0xFF)))
+    script.barrier()
+    measure(script, 1, 50)
+
+    masked_lanes = (1, 2, 5, 6)
+    lane_mask = 0xFF & ~sum(1 << lane for lane in masked_lanes)
+    start(script, "conservation: lanes 1, 2, 5 and 6 masked, their commits dropped")
+    script.op(REGPORT, OP_WRITE, LANE_MASK, lane_mask)
+    script.barrier()
+    sustained(script, [lane for lane in range(8) if lane not in masked_lanes], delays, 50, 0)
+    for lane in masked_lanes:
+        for _ in range(50):
+            beat = script.beat(lane, rng.randint(0, 7), rng.randint(0, 7), 1, masked=True,
+                               gap=rng.randint(2, 16), **random_beat_fields(rng))
+            script.commit(beat, rng.randint(0, 3), delay=2)
+    read_counters(script, rng, 14, 4, deck=COUNTERS + (DROPPED, MASKED),
+                  writes=((LANE_MASK, lane_mask), (CTRL, 1)))
+    script.barrier()
+
+    # Send masked beats and unknown commits in nearly every cycle, the commits in
+    # random lane order, so that reads meet drops, often several at once, in their own cycle.
+    start(script, "conservation: every lane masked, masked beats and unknown commits back to back")
+    script.op(REGPORT, OP_WRITE, LANE_MASK, 0x00)
+    script.barrier()
+    for lane in range(8):
+        for _ in range(50):
+            script.beat(lane, rng.randint(0, 7), rng.randint(0, 7), 1, masked=True,
+                        **random_beat_fields(rng))
+    for _ in range(400):
+        script.commit_unknown(rng.randint(0, 7), winner=rng.randint(0, 7), slot=rng.randint(0, 7))
+    read_counters(script, rng, 10, 1, deck=(BEATS, COMMITS, DROPPED, DROPPED, MASKED, MASKED))
+    script.barrier()
+    script.op(REGPORT, OP_WRITE, LANE_MASK, 0xFF)
+
+    script.say("conservation: final reads")
+    check_counters(script)
     script.barrier()
     script.finish()
     return script
@@ -1537,6 +1629,7 @@ RUNS = {
     "core_reset": run_core_reset,
     "reg_reset": run_reg_reset,
     "workload": run_workload,
+    "conservation": run_conservation,
 }
 
 # Runs whose vectors depend on the number of coder copies

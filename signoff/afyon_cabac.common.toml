@@ -6,12 +6,12 @@
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.381]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.381]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "cand_*"

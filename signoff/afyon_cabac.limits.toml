@@ -7,13 +7,14 @@ cells = 24000
 
 # every crossing and asynchronous input within one core clock period
 [timing]
-max_delay_ns = 0.952
+max_delay_ns = 0.833
 
-# core clock: 1.05 GHz in function, 100 MHz in scan shift
+# core clock: 1.2 GHz in function (release 1.3's speed grade, 1.05 GHz and
+# 952 ps before it), 100 MHz in scan shift
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.029]
 
 [[timing.clock]]
@@ -41,25 +42,30 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# core port budgets as shares of the core period, which are the
+# specification's 430, 380 and 500 ps at 952 ps; at the 1.2 GHz grade the
+# neighbouring blocks run on the same clock and keep the same shares
+# (376.25, 332.5 and 437.5 ps at 833 ps)
+
 # candidate bus from the mode-decision block, north edge
 [[timing.port]]
 name = "cand_*"
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.430]
+input_pct = [0.0, 45.168]
+output_pct = [0.0, 45.168]
 
 # counts out to the RD cost block, south edge
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+input_pct = [0.0, 39.916]
+output_pct = [0.0, 39.916]
 
 # commit in from the RD cost block, south edge
 [[timing.port]]
 name = "cmt_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_pct = [0.0, 52.521]
 
 # register port, west edge, on clk_reg
 [[timing.port]]
@@ -108,14 +114,16 @@ max = 21
 figure = "die_area_um2"
 max = 197100
 
-# release 1.1, power: the top's own logic at most 5.4 mW, 20% below release
-# 1.0's 6.71 mW, and the whole block, eight lanes included, at most 141 mW
-# on the workload at SS (release 1.0: 156.2 mW)
+# power as energy per core cycle, so that it holds at either speed grade:
+# release 1.1's goals at 952 ps (the top's own logic at most 5.4 mW, the
+# whole block, eight lanes included, at most 141.0 mW on the workload at SS)
+# times 0.952 ns; 6.17 mW and 161.1 mW at 833 ps
 [[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 5.4
+figure = "logic_energy_pj"
+value = "(power_mw - macro_power_mw) * period_ns"
+max = 5.141
 
 [[goal]]
-figure = "power_mw"
-max = 141.0
+figure = "energy_pj"
+value = "power_mw * period_ns"
+max = 134.23

@@ -5,11 +5,12 @@ kit = "asap7"
 # planned 33,500 cells with four coder copies; the ceiling is twice that
 cells = 67000
 
-# core clock: 1.05 GHz in function, 100 MHz in scan shift
+# core clock: 1.2 GHz in function (release 1.3's speed grade, 1.05 GHz and
+# 952 ps before it), 100 MHz in scan shift
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.952
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.029]
 
 [[timing.clock]]
@@ -38,9 +39,10 @@ macro_mw.fakeram_256x128 = 2.0
 figure = "die_area_um2"
 max = 16700
 
-# release 1.1, power: the lane's logic (all but its two SRAMs) at most 7.0 mW
-# on the workload at SS, 20% below release 1.0's 8.75 mW
+# power as energy per core cycle, so that it holds at either speed grade:
+# release 1.1's goal at 952 ps (the lane's logic, all but its two SRAMs, at
+# most 7.0 mW on the workload at SS) times 0.952 ns; 8.0 mW at 833 ps
 [[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 7.0
+figure = "logic_energy_pj"
+value = "(power_mw - macro_power_mw) * period_ns"
+max = 6.664

@@ -8,7 +8,7 @@ def = "build/cabac_lane/final/cabac_lane.def"
 gds = "build/cabac_lane/final/cabac_lane.gds"
 
 # Port budgets
-# Each spine hop gives an output 270 ps and an input 493 ps inside the lane,
+# Each spine hop gives an output 270 ps and an input 374 ps inside the lane,
 # as the lane's functional constraints derive, and the tester takes 40% of
 # the shift period outside.
 [[timing.port]]
@@ -20,7 +20,7 @@ load_ff = 10
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.653]
+output_ns = [0.0, 0.534]
 
 [[timing.port]]
 name = "*"

@@ -49,6 +49,9 @@ module afyon_cabac_tb;
   localparam logic [7:0] OP_XFER_CORE_RESET = 8'h46;
   localparam logic [7:0] OP_READ_OUTCOME = 8'h47;
   localparam logic [7:0] OP_READ_STATUS = 8'h48;
+  localparam logic [7:0] OP_READ_TALLY = 8'h49;
+  localparam logic [7:0] OP_TALLY_START = 8'h4A;
+  localparam logic [7:0] OP_TALLY_CHECK = 8'h4B;
 
   localparam int RES_ON = 0;
   localparam int RES_RANDOM = 1;
@@ -82,6 +85,7 @@ module afyon_cabac_tb;
   localparam logic [11:0] COMMITS = 12'h018;
   localparam logic [11:0] DROPPED = 12'h01C;
   localparam logic [11:0] MASKED = 12'h020;
+  localparam int COUNTERS = 5;
 
   localparam int LATENCY_LIMIT = 21;
 
@@ -159,6 +163,7 @@ module afyon_cabac_tb;
   logic [639:0] beat_table [0:MAX_BEATS-1];
   logic [7:0] text_memory [0:MAX_TEXT-1];
   string test_name = "";
+  string cases = "tests/cases/";
   string stem = "";
   int copies = 4;
   int max_errors = 1;
@@ -224,6 +229,11 @@ module afyon_cabac_tb;
   int commit_late_worst = 0;
   int late_commits = 0;
   int error_count = 0;
+
+  // Counter reads against events sent, indexed from BEATS
+  int events_sent [COUNTERS];
+  longint reads_sum [COUNTERS];
+  int reads_made [COUNTERS];
 
   // Core domain and its reset
   int cycle = 0;
@@ -361,6 +371,7 @@ module afyon_cabac_tb;
       queue_tail[n] = 0;
       inflight[n] = 0;
     end
+    tally_start();
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test=NAME given");
@@ -373,7 +384,11 @@ module afyon_cabac_tb;
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 1;
     end
-    stem = {"tests/cases/", test_name};
+    // Take the vectors from +cases=DIR when it is given
+    if ($value$plusargs("cases=%s", cases) && cases.len() > 0 && cases[cases.len() - 1] != "/") begin
+      cases = {cases, "/"};
+    end
+    stem = {cases, test_name};
     if (copies != 4) begin
       variant = $sformatf("%s.c%0d", stem, copies);
       fd = $fopen({variant, ".prog.hex"}, "r");
@@ -702,6 +717,7 @@ module afyon_cabac_tb;
     beat_overtaken[j] = total_results - beat_before[j];
     count_results++;
     total_results++;
+    events_sent[1]++;
     latency = first_cycle - beat_accept[j];
     if ((flags & FLAG_LATENCY_LIMIT) != 0 && copies == 4 && latency > LATENCY_LIMIT) begin
       fail($sformatf("beat %0d on lane %0d took %0d cycles from accept to res_valid, limit %0d",
@@ -744,11 +760,13 @@ module afyon_cabac_tb;
     beat_before[j] = total_results;
     count_beats++;
     total_beats++;
+    events_sent[0]++;
     if ((beat_flags(j) & FLAG_MASKED) != 0) begin
       beat_state[j] = FINISHED;
       beat_first[j] = cycle + 1;
       beat_taken[j] = cycle + 1;
       count_masked++;
+      events_sent[4]++;
     end else begin
       if (queue_tail[lane] - queue_head[lane] >= QUEUE) begin
         fail($sformatf("bench queue of lane %0d overflows", lane));
@@ -786,8 +804,10 @@ module afyon_cabac_tb;
     if (!core_in_reset(edge_number)) begin
       count_commits++;
       total_commits++;
+      events_sent[2]++;
       if ((flags & COMMIT_DROP) != 0) begin
         count_dropped++;
+        events_sent[3]++;
         drop_bits[lane] = 1'b1;
       end
     end
@@ -1321,6 +1341,76 @@ module afyon_cabac_tb;
     endcase
   endfunction
 
+  function automatic int counter_index(input logic [11:0] address);
+    case (address & 12'hFFC)
+      BEATS: return 0;
+      RESULTS: return 1;
+      COMMITS: return 2;
+      DROPPED: return 3;
+      MASKED: return 4;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string counter_name(input int index);
+    case (index)
+      0: return "BEATS";
+      1: return "RESULTS";
+      2: return "COMMITS";
+      3: return "DROPPED";
+      default: return "MASKED";
+    endcase
+  endfunction
+
+  // Apply a completed read to the expected counters
+  // A read restarts its counter at the events of its own clk cycle, so the value
+  // read is taken off the expected count and later events stay in it.
+  function automatic void read_done(input logic [11:0] address, input logic [31:0] data);
+    int index;
+    index = counter_index(address);
+    if (index < 0) begin
+      return;
+    end
+    reads_sum[index] += longint'(data);
+    reads_made[index]++;
+    case (index)
+      0: count_beats -= int'(data);
+      1: count_results -= int'(data);
+      2: count_commits -= int'(data);
+      3: count_dropped -= int'(data);
+      default: count_masked -= int'(data);
+    endcase
+  endfunction
+
+  // Start the tally with every counter at 0
+  function automatic void tally_start();
+    for (int k = 0; k < COUNTERS; k++) begin
+      events_sent[k] = 0;
+      reads_sum[k] = 0;
+      reads_made[k] = 0;
+    end
+  endfunction
+
+  // Compare the sum of each counter's reads with the events sent
+  // Every line is printed before the first failure stops the run.
+  function automatic void tally_check();
+    longint difference;
+    for (int k = 0; k < COUNTERS; k++) begin
+      $display("bench: %-7s %0d reads add up to %0d, %0d events sent", counter_name(k), reads_made[k],
+               reads_sum[k], events_sent[k]);
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      difference = reads_sum[k] - longint'(events_sent[k]);
+      if (difference > 0) begin
+        fail($sformatf("%s reads add up to %0d, %0d more than the %0d events sent", counter_name(k),
+                       reads_sum[k], difference, events_sent[k]));
+      end else if (difference < 0) begin
+        fail($sformatf("%s reads add up to %0d, %0d fewer than the %0d events sent", counter_name(k),
+                       reads_sum[k], -difference, events_sent[k]));
+      end
+    end
+  endfunction
+
   function automatic logic [31:0] status_value(input int held_beats);
     logic [31:0] value;
     value = 32'h0;
@@ -1385,6 +1475,7 @@ module afyon_cabac_tb;
         if (access_op(1'b0, address, 32'h0)) begin
           if (!access_abandoned_last()) begin
             check_read(address, b, c, "");
+            read_done(address, access_rdata);
           end
           advance(t);
           return 1'b1;
@@ -1395,11 +1486,37 @@ module afyon_cabac_tb;
         if (access_op(1'b0, address, 32'h0)) begin
           if (!access_abandoned_last()) begin
             check_read(address, counter_value(address), 32'hFFFFFFFF, "(counter)");
+            read_done(address, access_rdata);
           end
           advance(t);
           return 1'b1;
         end
         return 1'b0;
+      end
+      OP_READ_TALLY: begin
+        if (access_op(1'b0, address, 32'h0)) begin
+          if (!access_abandoned_last()) begin
+            if (trace) begin
+              $display("trace: reg cycle %0d %s read %0d", reg_cycle, counter_name(counter_index(address)),
+                       access_rdata);
+            end
+            read_done(address, access_rdata);
+          end
+          advance(t);
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+      OP_TALLY_START: begin
+        $display("bench: reg cycle %0d counter tally starts", reg_cycle);
+        tally_start();
+        advance(t);
+        return 1'b1;
+      end
+      OP_TALLY_CHECK: begin
+        tally_check();
+        advance(t);
+        return 1'b1;
       end
       OP_READ_STATUS: begin
         if (access_op(1'b0, STATUS, 32'h0)) begin

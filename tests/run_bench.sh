@@ -7,7 +7,7 @@ cd "$root"
 
 build=${BENCH_BUILD:-$root/build/bench}
 threads=${BENCH_THREADS:-4}
-period_ns=0.952
+period_ns=0.833
 rtl_dir=${BENCH_RTL_DIR:-rtl}
 sim_dir=sim
 bench_file=tb/afyon_cabac_tb.sv
@@ -29,6 +29,7 @@ runs=(
     "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11"
     "+test=workload"
     "+test=contexts"
+    "+test=conservation"
 )
 
 usage() {
