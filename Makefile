@@ -161,7 +161,7 @@ eco-eq: $(BUILD)/$(TOP_LEVEL)_eco/eq/passed $(BUILD)/$(TOP_LEVEL)_refit_eco/eq/p
 	$(BUILD)/$(TOP_LEVEL)_refit_eco/eq_base/passed
 
 # Targets
-.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq eco-sources eco-bench eco-synth eco-eq fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-revisions clean
+.PHONY: lane-synth top-synth synth lane-eq top-eq refit-eq eq eco-sources eco-bench eco-synth eco-eq regs-test fourstate fourstate-final scan-shift signoff signoff-lane signoff-top signoff-refit signoff-revisions clean
 
 lane-synth: $(LANE_NETLIST)
 
@@ -180,6 +180,11 @@ eq: lane-eq top-eq refit-eq
 # Four-state reset check of the RTL: no control output unknown after reset
 fourstate:
 	$(SIM_RUN) $(RTL) sim/fakeram_256x128.v sim/ICGx2_ASAP7_75t_L.v tests/fourstate_tb.sv $(SIM_TOP) fourstate_tb
+
+# Unit testbench of the register file's counters, and the mutants that it
+# must catch
+regs-test:
+	SIM_RUN="$(SIM_RUN)" SIM_TOP="$(SIM_TOP)" bash tests/run_regs.sh
 
 # Four-state reset check of the final netlists
 fourstate-final: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/final/$(TOP_LEVEL).v \
@@ -201,7 +206,7 @@ scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/f
 # if any of them failed.
 SIGNOFF_JOBS ?= 7
 LANE_SIGNOFF_JOBS ?= 14
-SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate fourstate-final eq check-route
+SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate regs-test fourstate-final eq check-route
 
 signoff:
 	$(MAKE) final views
