@@ -554,45 +554,30 @@ writes the refit's views into ``build/views/afyon_cabac_refit`` with a table
 of every signal pin's coordinates in both revisions
 (``pin_comparison.rpt``).
 
-Read-clear ECO
---------------
+Late changes as an ECO
+----------------------
 
-Release 1.2 makes the five event counters read-clear (the *Afyon-CABAC
-interface*, "Register map") as a metal-only ECO on both revisions, so that
-their base layers stay as signed off. The frozen RTL, testbench and scripts
-stay as they are, and ``make`` still rebuilds the base. The change is held
-in ``eco/``: ``read_clear_rtl.patch`` for ``rtl/cabac_regs.v``, and
-``read_clear_bench.patch`` for a copy of the testbench, its case generator
-and its case files (a ``conservation`` run and counter reads in the
-workload). ``make eco-sources`` applies both to a copy of the sources in
-``build/eco/src``, which the ECO's synthesis, equivalence, testbench and
-sign-off configurations read.
+The five event counters are read-clear in the RTL from release 1.3 on (the
+*Afyon-CABAC interface*, "Register map"). Release 1.2 made that change as a
+metal-only ECO on both revisions, which the chip took, and its record is in
+``runs/eco.rst``. A new mask set is implemented from RTL, so release 1.3
+carries the change in ``rtl/cabac_regs.v``, the testbench and its cases, and
+the ECO's patches and sign-off configurations are retired.
 
-The patch on the layout is written on the base netlist's own nets by
-``flow/eco_patch.py``. It finds the nets by their function over random
-register states (the write strobe, ``serve`` and the other inputs of the
-access strobe, each counter's address decode and event), checks that the
-base netlist follows the base RTL, builds the patch from the spare cells'
-types only, and checks that the patched counters follow the read-clear RTL
-and that no other register's next state changes:
-
-* The access strobe is rebuilt from ``serve``'s own inputs (one OAI21 and
-  an inverter), gated by the core reset in three NAND2 copies, one for the
-  clears and one for each group of counters.
-* Each counter's clear takes the access strobe where it took the write
-  strobe, so the shared clear net of each counter clears every bit on a
-  read too.
-* The low bits take the cycle's events under a clear, D = D_old OR (clear
-  AND event), with one NOR2 for each counter's clear and an AOI21 and an
-  inverter for each bit (bit 0, and bits 3 to 0 of ``DROPPED``).
-
-The ECO stage (``flow/eco_spares.tcl``) places each gate on the nearest free
-spare of its type to the cells that its output ends at, moves the pins, and
-routes the touched nets, keeping the wires of the base's nets so that the
-router adds or trims only branches. No cell is added, removed, moved or
-resized, and fill stays. The result passes through the revisions' final
-step into ``build/afyon_cabac_eco`` and ``build/afyon_cabac_refit_eco``, and
-is signed off by ``signoff/afyon_cabac.base_eco.toml`` and
-``signoff/afyon_cabac.refit_eco.toml``, whose ``[frozen]`` tables start from
-each revision's final layout and keep its base layers, pins, outline, clock
-tree and the masks that the ECO holds.
+The ECO procedure stays for the next change that must be made in metal.
+``eco/`` then holds the change as patches to the RTL, the testbench and its
+cases, and ``make eco-sources`` applies them to a copy of the sources in
+``build/eco/src``, so that the frozen sources stay as they are and ``make``
+still rebuilds the base. ``make eco-synth``, ``make eco-eq`` and
+``make eco-bench`` synthesize, prove and simulate that copy. The patch on the
+layout is written on the base netlist's own nets by a generator on the
+pattern of ``flow/eco_patch.py`` (release 1.2's, which finds the nets by
+their function over random register states and maps the patch onto the
+spare cells' types only). The ECO stage (``flow/eco_spares.tcl``,
+``make eco-final``) places each gate on the nearest free spare of its type
+to the cells that its output ends at, moves the pins and routes the touched
+nets again, and adds, removes, moves or resizes no cell. Its results go to
+``build/afyon_cabac_eco`` and ``build/afyon_cabac_refit_eco``, with views
+from ``make eco-views``, and each ECO revision needs a sign-off
+configuration of its own with a ``[frozen]`` table that starts from the
+revision's final layout.

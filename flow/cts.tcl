@@ -98,9 +98,17 @@ if {$level eq "cabac_lane"} {
     }
 
     # Balance the lanes against the top's registers from the tap
-    # The tree builder reads each lane's insertion delay from its timing view.
+    # The tree builder reads each lane's insertion delay from its timing view,
+    # and the lanes' registers, 99% of the block's, arrive when the top's own
+    # do. With the builder's own clusters the top's tree took 18 levels,
+    # mostly repeaters of fanout one or two along the bands, so clusters of
+    # up to 32 registers over 80 um are asked for, the size of a dispatcher
+    # gate's group and of the band's height. That took 2 levels and 56 ps
+    # off the top's registers and 32 ps off the lane pins in the tree step's
+    # estimate.
     clock_tree_synthesis -clk_nets [list $net clk_reg] -root_buf $clock_root_buffer \
-        -buf_list $clock_buffers {*}[clock_tree_bounds $clock_max_skew]
+        -buf_list $clock_buffers -sink_clustering_size 32 -sink_clustering_max_diameter 80 \
+        {*}[clock_tree_bounds $clock_max_skew]
 
     # Keep the trunk as built
     # Repair on the global routes took its 150 um nets for long wires and

@@ -15,19 +15,20 @@ file delete -force $out_dir/drc.rpt $out_dir/antenna.rpt
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_rounds [llength $hold_cells]
 
-# Aim 2 ps past zero at every hold endpoint, so that sign-off reads at
-# least 1 ps
+# Aim 3 ps past zero at every hold endpoint, so that sign-off reads at
+# least 2 ps
 # The router moves neighbouring wires and the clock tree a little when it
-# routes the new cells, and the flow's own extraction read hold up to 0.6 ps
-# better than sign-off's on the same layout (release 1.0: 1.0 ps here, 0.47
-# ps in sign-off on the lane's worst scan link).
-set hold_margin 2.0
+# routes the new cells, and the flow's own extraction read hold up to 0.8 ps
+# better than sign-off's on the same layout (release 1.3's first layout at
+# 833 ps: 2.11 ps here, 1.29 ps in sign-off).
+set hold_margin 3.0
 
-# The top aims 7 ps past zero, as its routing step does, to cover the
-# refit's shorter south nets (1.8 ps at FF) and the 5.8 ps by which the
-# flow's extraction read hold better than sign-off at the top.
+# The top aims 16 ps past zero, as its routing step does, to cover the
+# refit's shorter south nets (1.8 ps at FF), the 5.8 ps by which the flow's
+# extraction read hold better than sign-off at the top, and the 8.9 ps by
+# which flat timing's reference for the inputs sits earlier.
 if {$level eq "afyon_cabac"} {
-    set hold_margin 7.0
+    set hold_margin 16.0
 }
 
 # Leave an endpoint alone unless a delay cell fits into its setup slack at
@@ -163,6 +164,47 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
             -location $location -buffer_name eco_hold_ -net_name eco_hold_net_
         puts "eco: $pin_name at $slack ps, [lindex $hold_cells 0] inserted"
     }
+}
+
+# Trim the input ports' hold padding to its own need
+# The routing step pads each input path on its global routes, in whole delay
+# cells, and release 1.3's first top came out with up to five times the
+# margin at FF on some inputs (res_ready 37.3 ps, cmt_data[15] 24.4 ps),
+# which their setup at SS pays for about twice over. Each delay cell behind
+# an input port is made one step shorter while every path through it keeps
+# the hold margin at FF, and put back as it was where one does not. No cell
+# is taken out, so every net keeps its pins.
+if {$level eq "afyon_cabac"} {
+    set trimmed 0
+    set input_cells [get_fanout -from [all_inputs] -only_cells -flat -levels 12]
+    foreach cell $input_cells {
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set step [lsearch $hold_cells $master]
+        if {$step <= 0} {
+            continue
+        }
+        set output [get_pins $name/Y]
+        while {$step > 0} {
+            set before [get_property $output slack_min]
+            if {$before eq "" || $before < $hold_margin} {
+                break
+            }
+            if {!$started} {
+                remove_fillers
+                global_route -start_incremental
+                set started 1
+            }
+            replace_cell $name [lindex $hold_cells [expr {$step - 1}]]
+            if {[get_property $output slack_min] < $hold_margin} {
+                replace_cell $name [lindex $hold_cells $step]
+                break
+            }
+            incr step -1
+            incr trimmed
+        }
+    }
+    puts "eco: input hold padding trimmed by $trimmed steps"
 }
 
 # Find the new and changed cells

@@ -15,12 +15,14 @@ set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
 
 # Setup margin at the top, in ps
 # A metal-only ECO on the spares adds gates and loads to paths that the
-# base closed. The read-clear patch of release 1.2 took 16 ps from the
-# dropped counter's adder by one load on its first register, so the top
-# repairs setup to 40 ps here, which leaves sign-off above 10 ps after such
-# a patch.
+# base closed (release 1.2's read-clear patch took 16 ps from the dropped
+# counter's adder by one load). The register file's counters, where the
+# next late change is likeliest, have the densest spare group, 6 um apart,
+# so a patch there needs 45 ps for two gate levels and 9 ps for the trip to
+# a cluster 3 um away and back (flow/spare_patch.tcl). The top repairs
+# setup to those 54 ps here.
 if {$level eq "afyon_cabac"} {
-    lappend setup_options -setup_margin 40.0
+    lappend setup_options -setup_margin 54.0
 }
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
@@ -28,10 +30,14 @@ set hold_buffer_percent 40
 # Hold margin at the top, in ps
 # The flow's extraction read hold up to 5.8 ps better than sign-off on the
 # same layout, at the candidate inputs, and the refit's south inputs arrive
-# about 1.8 ps earlier at FF on their shorter nets. The ECO after the
-# threshold swap cannot pad the input paths, whose setup room lies under its
-# limit, so they get their margin here.
-set top_hold_margin 7.0
+# about 1.8 ps earlier at FF on their shorter nets. Flat timing counts the
+# input budgets from the block's own mean arrival, which sat 8.9 ps before
+# the one that the top's constraints take from the lanes' timing views at
+# FF (410.3 against 419.2 ps on release 1.3's first top), because the tree
+# builder balances the top's registers against the lanes' latest registers.
+# So the top aims 16 ps past zero. The ECO after the threshold swap trims
+# what the inputs got beyond that.
+set top_hold_margin 16.0
 
 # Fill, decaps first
 # Each gap takes fill of its neighbours' threshold voltage, so every flavour

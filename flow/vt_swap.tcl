@@ -117,12 +117,36 @@ if {$output_margin > 0.0} {
 }
 puts "vt: [dict size $output_cells] cells drive outputs and keep [expr {$setup_margin + $output_margin}] ps"
 
+# Slack floors under the spare grid
+# A late fix on the spares puts about two gate levels and a trip to the
+# nearest cluster in front of a register. A swapped cell inside a region of
+# the grid keeps the slack that such a patch needs at half the region's
+# pitch, so that the swap never takes the spares' reach below it. Cells
+# stand near the registers that they feed, so the cell's own place stands
+# for theirs. A cell that has less slack than its floor is not swapped and
+# keeps what it has.
+source flow/spare_patch.tcl
+set floors [dict create]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set floor [spare_floor_at [expr {$x / $micron}] [expr {$y / $micron}]]
+    if {$floor > 0.0} {
+        dict set floors [$inst getName] $floor
+    }
+}
+puts "vt: [dict size $floors] cells lie under the spare grid and keep its floor"
+
 # Slack that a cell must keep
 proc cell_margin {inst} {
+    set margin $::setup_margin
     if {[dict exists $::output_cells [$inst getName]]} {
-        return [expr {$::setup_margin + $::output_margin}]
+        set margin [expr {$::setup_margin + $::output_margin}]
     }
-    return $::setup_margin
+    if {[dict exists $::floors [$inst getName]]} {
+        set margin [expr {max($margin, [dict get $::floors [$inst getName]])}]
+    }
+    return $margin
 }
 
 # Worst setup slack over the pins of a cell
