@@ -173,7 +173,19 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 # which their setup at SS pays for about twice over. Each delay cell behind
 # an input port is made one step shorter while every path through it keeps
 # the hold margin at FF, and put back as it was where one does not. No cell
-# is taken out, so every net keeps its pins.
+# is taken out, so every net keeps its pins. The nets at a changed cell are
+# routed again afterwards, and the global routes that they replace took
+# detours: on the first trim, scan_in[0]'s path lost 8.3 ps of hold at FF
+# that way (its buffer's load fell from 10.2 to 6.4 fF). So a trim keeps
+# 10 ps beyond the margin in this session's timing.
+set trim_allowance 10.0
+proc hold_slack_through {pin} {
+    set paths [find_timing_paths -through $pin -path_delay min -corner FF]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
 if {$level eq "afyon_cabac"} {
     set trimmed 0
     set input_cells [get_fanout -from [all_inputs] -only_cells -flat -levels 12]
@@ -186,8 +198,8 @@ if {$level eq "afyon_cabac"} {
         }
         set output [get_pins $name/Y]
         while {$step > 0} {
-            set before [get_property $output slack_min]
-            if {$before eq "" || $before < $hold_margin} {
+            set before [hold_slack_through $output]
+            if {$before < $hold_margin + $trim_allowance} {
                 break
             }
             if {!$started} {
@@ -196,7 +208,7 @@ if {$level eq "afyon_cabac"} {
                 set started 1
             }
             replace_cell $name [lindex $hold_cells [expr {$step - 1}]]
-            if {[get_property $output slack_min] < $hold_margin} {
+            if {[hold_slack_through $output] < $hold_margin + $trim_allowance} {
                 replace_cell $name [lindex $hold_cells $step]
                 break
             }

@@ -13,17 +13,20 @@ foreach file $corner_libs(SS) {
     read_liberty $file
 }
 read_db $db_file
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # Time a placed layout on estimated wires, a routed one on its parasitics
-# A layout with a clock tree is timed on its propagated clocks.
+# A routed layout is timed on its propagated clocks, with the port budgets
+# counted from the built tree's mean arrival.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
     read_constraints_with_wires
     set timing_basis "extracted parasitics, propagated clocks"
 } else {
+    read_sdc $sdc_file
     estimate_parasitics -placement
     set timing_basis "placement estimate, ideal clocks"
 }

@@ -81,7 +81,11 @@ estimate_parasitics -global_routing
 read_constraints_with_wires
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+
+# Keep 10% of the slew limit in hand
+# Sign-off's extraction read up to 0.332 ns on the lane's scan enable
+# buffers against the 0.32 ns limit that this step had met.
+repair_design -slew_margin 10
 repair_timing -setup {*}$setup_options
 unset_dont_use $hold_cells
 if {$level eq "cabac_lane"} {

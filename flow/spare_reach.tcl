@@ -15,6 +15,7 @@ foreach file $corner_libs(SS) {
     read_liberty $file
 }
 read_db $db_file
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef_file
