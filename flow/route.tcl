@@ -82,10 +82,14 @@ read_constraints_with_wires
 report_worst_slack -max
 report_worst_slack -min
 
-# Keep 10% of the slew limit in hand
-# Sign-off's extraction read up to 0.332 ns on the lane's scan enable
-# buffers against the 0.32 ns limit that this step had met.
+# Repair slew and load with 10% of the slew limit in hand
+# Function mode holds scan_en by case analysis, so its buffer tree carries no
+# transition here, and sign-off, which checks slew in both modes, read
+# 0.332 ns against 0.32 ns behind an INVx1 that drove 16 BUFx12f of that
+# tree. The tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup {*}$setup_options
 unset_dont_use $hold_cells
 if {$level eq "cabac_lane"} {
