@@ -3,9 +3,11 @@ Afyon-CABAC integration notes
 
 Afyon-CABAC is delivered as one hardened block, ``afyon_cabac``, in two
 revisions: the base, and the refit, which gives the RD cost block a strip
-along the south edge. From release 1.2 on, each revision is delivered with
-the read-clear ECO applied in metal, and the ECO revisions are what the chip
-takes (see "Changes in release 1.2"). Both revisions contain the same netlist, the same eight lane
+along the south edge. Release 1.2 delivered each revision with the
+read-clear ECO applied in metal. From release 1.3 on, the read-clear
+counters are in the RTL, the core clock runs at 1.2 GHz, and the chip takes
+the base and the refit themselves (see "Changes in release 1.3"). Both
+revisions contain the same netlist, the same eight lane
 partitions (``cabac_lane``, placed as ``u_lane0`` to ``u_lane7``) and the same
 clock trees and power grid. This guide is for the team that places the block
 in the encoder. It covers the views, the outline and pins, the clocks, the
@@ -110,29 +112,28 @@ to M7 outside the outline.
 Clocks
 ------
 
-``clk`` (952 ps) and ``clk_reg`` (5 ns) enter at their west pins. ``clk`` runs
+``clk`` (833 ps) and ``clk_reg`` (5 ns) enter at their west pins. ``clk`` runs
 on an M6 and M7 trunk to the centre of the die, where a balanced tree serves
 the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` on release 1.2's layout, run 30, and again in its
-release run, run 32). They hold for both revisions and both ECO revisions,
-whose trees are the same.
+(``make flat-timing`` on release 1.3's layout, run 36). They hold for both
+revisions, whose trees are the same.
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
 =========== ======== ====================== ====================== =============
-``clk``     SS       600.2 ps               569.8 to 634.1 ps      101,073
-``clk``     FF       422.5 ps               395.6 to 451.3 ps      101,073
-``clk_reg`` SS       133.6 ps               132.5 to 134.3 ps      65
-``clk_reg`` FF       94.4 ps                93.2 to 95.0 ps        65
+``clk``     SS       609.7 ps               585.4 to 640.7 ps      101,073
+``clk``     FF       427.7 ps               406.6 to 454.4 ps      101,073
+``clk_reg`` SS       141.5 ps               138.3 to 142.3 ps      65
+``clk_reg`` FF       98.3 ps                94.6 to 99.2 ps        65
 =========== ======== ====================== ====================== =============
 
-The block's own skew on ``clk``, lanes and top together, is 64.3 ps at SS
-and 55.7 ps at FF, within the 120 ps that the specification allows.
-``u_lane2`` sits about 15 ps earlier than the other lanes. The SRAMs' clock
-pins arrive within the same spread (575.8 to 618.0 ps at SS).
+The block's own skew on ``clk``, lanes and top together, is 55.3 ps at SS
+and 47.7 ps at FF, within the 120 ps that the specification allows. The
+top's own registers sit 13.2 ps after the mean at SS. The SRAMs' clock pins
+arrive within the same spread (590.9 to 618.3 ps at SS).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin, so the insertion delay does not eat them. In return,
@@ -189,8 +190,9 @@ Ports                                           Clock   Budget outside, func
 
 In shift mode every port gets 4.0 ns. ``res_ready`` drives the load enable of
 the result output stage directly, so your receiver must produce it early: the
-block leaves about 540 ps of the cycle for it inside. ``rst_n`` and
-``rst_reg_n`` are asynchronous and bounded to 952 ps into their synchronizers.
+block leaves about 500 ps of the cycle for it inside. ``rst_n`` and
+``rst_reg_n`` are asynchronous and bounded to one core period (833 ps) into
+their synchronizers.
 
 The handshakes are specified in the *Afyon-CABAC interface*: the
 valid/ready rules of the candidate and result ports, the four-phase register
@@ -349,10 +351,10 @@ same ECO stage (``flow/eco_spares.tcl``) and a patch in the same form. A
 spare flop that a fix uses must join the clock tree, which that fix's
 ``[frozen]`` table lists, and stays off the scan chains.
 
-The block's clock arrives earlier than in release 1.1, because the lane's
-tree was built again around its spares. Balance your tree to these figures
-(``make flat-timing`` on release 1.2's layout, run 30, and again in its
-release run, run 32; the ECO changes no clock net):
+The block's clock arrived earlier than in release 1.1, because the lane's
+tree was built again around its spares (``make flat-timing`` on release
+1.2's layout, run 30, and again in its release run, run 32; the ECO changes
+no clock net):
 
 =================================== =================== ======================
 Figure                              Release 1.1         Release 1.2
@@ -364,6 +366,48 @@ Port registers from the mean, SS    20.3 ps             17.9 ps
 
 The mean moved 34.7 ps earlier at SS and 19.9 ps earlier at FF, more than the
 5 ps that the plan allowed without notice, so this is an interface change.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is the 1.2 GHz speed grade for a new mask set. The outline,
+pins, supply pins, layers and both revisions are as in release 1.2, and
+the chip takes the base and the refit themselves, because the read-clear
+counters are now in the RTL and no ECO revision is delivered.
+
+**Clock.** ``clk`` runs at 833 ps (1.2 GHz). ``clk_reg``, scan shift and
+the register port's budgets are unchanged. ``rst_n`` and ``rst_reg_n`` are
+bounded to one core period. Balance your tree to these figures (``make
+flat-timing`` on run 36's layout):
+
+=================================== ====================== ===================
+Figure                              Release 1.2 (952 ps)   Release 1.3 (833 ps)
+=================================== ====================== ===================
+Block mean ``clk`` arrival, SS, FF  600.2 ps, 422.5 ps     609.7 ps, 427.7 ps
+Skew across the hierarchy, SS, FF   64.3 ps, 55.7 ps       55.3 ps, 47.7 ps
+Port registers from the mean, SS    17.9 ps                25.5 ps
+=================================== ====================== ===================
+
+The mean is 9.5 ps later at SS and 5.2 ps later at FF than in release 1.2,
+which is an interface change.
+
+**Ports.** The core port budgets are shares of the period (see "Ports"):
+376.25 ps at the candidate port, 332.5 ps at the result port and 437.5 ps
+at the commit port, in place of 430, 380 and 500 ps. The scan ports keep
+40% of the period. The handshakes and the field layouts are unchanged.
+
+**Power.** The power goals are energy per core cycle: at most 134.23 pJ for
+the block, 6.664 pJ for a lane's logic and 5.141 pJ for the top's own logic
+(release 1.1's 141.0, 7.0 and 5.4 mW at 952 ps). At 833 ps the block draws
+more power than at 952 ps, because the same work is done in less time.
+The measured figures are in ``runs/speed_grade.rst`` and the README.
+
+**Registers.** The five event counters are read-clear in every revision,
+as release 1.2's ECO revisions were. A read returns the count and restarts
+the counter at that cycle's events, and a write clears it and keeps its
+cycle's events. A read that ``rst_reg_n`` abandons may or may not have
+restarted its counter (the *Afyon-CABAC interface*, "Register map" and
+"Resets").
 
 Limitations
 -----------

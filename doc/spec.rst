@@ -393,6 +393,12 @@ its setup at SS. A shorter tree is therefore worth margin at the ports.
 Skew across the hierarchy, top and lane registers together, is at most
 120 ps. ``clk_reg`` has its own small tree in the west margin.
 
+Below the trunk, the tree builder balances the eight lane pins, each with
+the lane's insertion delay from its timing view, against the top's own
+registers, in clusters of up to 32 registers over 80 um. The lanes at the
+ends are about 505 um from the tap. At 833 ps the block's mean arrival is
+609.7 ps at SS and 427.7 ps at FF (``runs/speed_grade.rst``).
+
 Power grid
 ~~~~~~~~~~
 
@@ -416,10 +422,15 @@ top, the dispatcher's 48 gates are the RTL's own, and the tree builder
 balances the registers behind them against the rest of the tree. After
 routing, cells with setup room at SS move from LVT to RVT and from SLVT to
 LVT, in tiers of slack, keeping 20 ps in the lane, 51 ps at the top and
-90.4 ps on the top's cells that drive outputs. Clock-network cells and cells
-that no timed path passes keep their threshold. The hold ECO follows and
-aims at 2 ps in the lane and 7 ps at the top. The reasons and figures are in
-``runs/power.rst``.
+90.4 ps on the top's cells that drive outputs. Under the spare grid (see
+"Spare cells") a swapped cell keeps at least the floor of its region, the
+slack that a patch on a spare at half the region's pitch needs, which binds
+every cell of the lane (61 to 84 ps) and the top's bands and register file
+(54 to 110 ps). Clock-network cells and cells that no timed path passes keep
+their threshold. The hold ECO follows and aims at 3 ps in the lane and 16 ps
+at the top, where it also trims the delay cells behind each input port to
+that need (``runs/speed_grade.rst``). The reasons and figures are in
+``runs/power.rst`` and ``runs/speed_grade.rst``.
 
 Scan
 ~~~~
@@ -514,6 +525,37 @@ Clusters                         87                57
 Cells                            1,044             684
 Area                             116.7 um2         76.4 um2
 ================================ ================= ===================
+
+At 833 ps the grid and its area stay as they are, and the reach is derived
+again from the routed layouts' own slack (``flow/spare_reach.tcl``, run 36).
+The threshold swap keeps each region's floor, so it takes no region below
+half its pitch where a path's own slack allows. The regions whose reach
+still falls below half the pitch are listed with the register groups under
+their floor. A late fix that lands on these registers must bring its own
+timing fix, such as a resized driver or a shorter path to the spare.
+
+=========== ========= ======== ======== ======== ===============================
+Region      p10 slack Reach    Pitch/2  Floor    Register groups under the floor
+=========== ========= ======== ======== ======== ===============================
+Lane S      41.0 ps   0.0 um   7.8 um   68.4 ps  coder context registers
+                                                 (``g_context[*].value``)
+Lane W      44.2 ps   0.0 um   5.3 um   61.0 ps  ``lps_table``, ``record_bins``,
+                                                 ``count_value``
+Lane centre 42.7 ps   0.0 um   6.8 um   65.2 ps  coder context registers,
+                                                 ``init_word``
+Lane NW     47.1 ps   0.7 um   7.5 um   67.5 ps  ``entry_info``
+Lane N      62.0 ps   5.7 um   8.2 um   69.6 ps  ``entry_info``, coder context
+                                                 registers
+Top north   44.2 ps   0.0 um   21.6 um  109.7 ps ``u_dispatch.head_data``,
+                                                 ``spare_data``
+Top south   53.8 ps   2.9 um   16.1 um  93.2 ps  ``u_commit.data_q``,
+                                                 ``u_collect`` stages
+=========== ========= ======== ======== ======== ===============================
+
+The lane's south-west, south-east, east and north-east regions and the
+top's register file keep their reach (14.3 to 23.5 um against half-pitches
+of 3.0 to 12.8 um). The top's route step repairs setup to the register
+file's floor, 54 ps.
 
 Refit
 -----

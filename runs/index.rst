@@ -445,6 +445,50 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 135,471
      - `release <release.rst>`_
+   * - 33
+     - 045b212
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - first layout at 833 ps with the read-clear counters in the RTL: routed to GDS; ``--only slack`` on the lane and the base
+     - +7.7 (lane), +17.0 (top); sign-off +18.3 (lane), +17.4 (top)
+     - 0
+     - +2.11 (lane), +8.31 (top); sign-off +1.29 (lane), +7.9 (top)
+     - not counted
+     - 0
+     - 10,632 (lane, 65%); 135,360 (top)
+     - `speed grade <speed_grade.rst>`_
+   * - 34
+     - 79eb6de, with 3f900b0's spare floors and lane hold aim
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - routed, views and flat timing: flat hold fails by 1.07 ps at ``cand_data[57]``; block mean 630.8 ps at SS
+     - +4.7 flat
+     - 0
+     - −1.07 flat (fail)
+     - not counted
+     - 0
+     - as run 33
+     - `speed grade <speed_grade.rst>`_
+   * - 35
+     - 3f900b0
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - top tree in clusters of 32, input hold trim, top hold aim 16 ps, route repair to 54 ps: flat passes, mean 604.7 ps; lane's whole sign-off fails ``electrical`` (17 scan enable pins at 0.332 ns), top's ``slack`` +1.1 ps hold at ``scan_in[0]``
+     - +35.0 (top, sign-off); +4.7 flat
+     - 0
+     - +1.1 (top, sign-off); +3.05 flat
+     - not counted
+     - 0
+     - as run 33
+     - `speed grade <speed_grade.rst>`_
+   * - 36
+     - 29c2889
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.3 layout: trim with a 10 ps allowance for rerouting, slew repaired with ``scan_en``'s case analysis lifted; lane's whole run SIGNOFF PASS; base and refit whole runs with ``--record``
+     - +18.9 (lane), +30.3 (top), sign-off; +4.5 flat
+     - 0
+     - +2.50 (lane), +8.15 (top), sign-off; +2.5 flat
+     - 1,542 tracks (lane's global route; detailed route clean)
+     - 0
+     - 10,632 (lane, 65%); 135,360 (top)
+     - `speed grade <speed_grade.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -471,6 +515,12 @@ right after the edit (``mutants.rst``). The lane's RTL is unchanged.
 Release 1.2 leaves ``rtl/`` as it is. The read-clear counters are the ECO's
 patch in ``eco/``, which make applies to a copy of the sources, and the ECO
 revisions are signed off against that patched RTL (``eco.rst``).
+
+Release 1.3 changes the RTL once, at commit 045b212: release 1.2's
+read-clear patch is applied to ``rtl/cabac_regs.v``, because a new mask set
+is implemented from RTL. No RTL change was made for the 833 ps clock, since
+every path class closed in the layout (``speed_grade.rst``). The counters
+have a unit testbench of their own (``make regs-test``).
 
 Release runs
 ------------

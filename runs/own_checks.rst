@@ -242,3 +242,28 @@ The same check first failed on the true refit too, because it compared the
 die's top with a figure that it had just overwritten with the measured
 height. The lane's outline item had the same fault and compared the die with
 itself. Both now compare with the settings' values.
+
+Register file counters
+----------------------
+
+``make regs-test`` (``tests/run_regs.sh``) runs the unit testbench of
+``cabac_regs`` (``tests/regs_tb.sv``) on the RTL, which must pass, and then
+on eight mutated copies of ``rtl/cabac_regs.v`` written from the real file
+by the script, each of which must fail. A mutant whose edit no longer
+matches the RTL exactly once stops the script, as does a run without its
+result line. On commit 66c0fec every mutant fails::
+
+    real PASS    rtl/cabac_regs.v
+    m1   FAIL    a clearing write of BEATS drops the event of its cycle
+    m2   FAIL    BEATS split at bit 16, the upper half one cycle late
+    m3   FAIL    reads leave every counter as it is
+    m4   FAIL    DROPPED adds in 16 bits, the upper half stuck
+    m5   FAIL    a clearing write of DROPPED drops the drops of its cycle
+    m6   FAIL    the drop count misses lane 7
+    m7   FAIL    BEATS also read at word 0x208
+    m8   FAIL    LANE_MASK also written at word 0x201
+
+The first version of the testbench reached any one address only about half
+the time in its random phase and let m7 pass, so an address sweep, which
+reads and writes every word address with every counter preset to a value
+of its own, was added before the testbench was committed.

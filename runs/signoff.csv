@@ -72,19 +72,19 @@ afyon_cabac-refit_eco,synth_cells,4815
 afyon_cabac-refit_eco,timed_endpoints,13772
 afyon_cabac-refit_eco,wire_length_um,510602
 cabac_lane,bench_batch_cycles,12
-cabac_lane,bench_busy_end_ns,1599.4
-cabac_lane,bench_busy_start_ns,634
+cabac_lane,bench_busy_end_ns,1403.6
+cabac_lane,bench_busy_start_ns,564.6
 cabac_lane,bench_latency_cycles,20
-cabac_lane,cell_area_um2,7724.95
+cabac_lane,cell_area_um2,7773.57
 cabac_lane,core_area_um2,16412.6
 cabac_lane,die_area_um2,16690.9
 cabac_lane,excepted_endpoints,0
 cabac_lane,exceptions,2
-cabac_lane,hold_slack_ns,0.002104
-cabac_lane,logic_power_mw,5.24443
-cabac_lane,period_ns,0.952
-cabac_lane,power_mw,15.1852
-cabac_lane,setup_slack_ns,0.034281
-cabac_lane,synth_cells,33646
+cabac_lane,hold_slack_ns,0.002504
+cabac_lane,logic_energy_pj,4.8867
+cabac_lane,period_ns,0.833
+cabac_lane,power_mw,16.6085
+cabac_lane,setup_slack_ns,0.018925
+cabac_lane,synth_cells,34264
 cabac_lane,timed_endpoints,51792
-cabac_lane,wire_length_um,476584
+cabac_lane,wire_length_um,479711

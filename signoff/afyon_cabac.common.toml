@@ -1,17 +1,19 @@
 # Afyon-CABAC top level, settings of every revision
 
 # Port budgets beside the specification's
-# The scan ports keep 40% of the period outside the block in function mode
-# too, and the tester takes 40% of the shift period at every other port.
+# The scan ports keep 40% of the core period outside the block in function
+# mode too (333.2 ps at 833 ps), and the tester takes 40% of the shift period
+# at every other port. The figure is absolute, because scan_out[15] is timed
+# on clk_reg, whose period a share would be taken of.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
+input_ns = [0.0, 0.3332]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_pct = [0.0, 40.0]
+output_ns = [0.0, 0.3332]
 
 [[timing.port]]
 name = "cand_*"
