@@ -1,22 +1,23 @@
 name,figure,value
 afyon_cabac,bench_batch_cycles,12
-afyon_cabac,bench_busy_end_ns,1599.4
-afyon_cabac,bench_busy_start_ns,634
+afyon_cabac,bench_busy_end_ns,1403.6
+afyon_cabac,bench_busy_start_ns,564.6
 afyon_cabac,bench_latency_cycles,20
-afyon_cabac,cell_area_um2,1824.72
+afyon_cabac,cell_area_um2,1713.88
 afyon_cabac,core_area_um2,185453
 afyon_cabac,die_area_um2,197028
+afyon_cabac,energy_pj,114.348
 afyon_cabac,excepted_endpoints,1018
 afyon_cabac,exceptions,26
-afyon_cabac,hold_slack_ns,0.009198
-afyon_cabac,logic_power_mw,3.90177
-afyon_cabac,max_delays_ns,0.952
-afyon_cabac,period_ns,0.952
-afyon_cabac,power_mw,125.384
-afyon_cabac,setup_slack_ns,0.038353
-afyon_cabac,synth_cells,4735
+afyon_cabac,hold_slack_ns,0.00815
+afyon_cabac,logic_energy_pj,3.66837
+afyon_cabac,max_delays_ns,0.833
+afyon_cabac,period_ns,0.833
+afyon_cabac,power_mw,137.272
+afyon_cabac,setup_slack_ns,0.030252
+afyon_cabac,synth_cells,4822
 afyon_cabac,timed_endpoints,13772
-afyon_cabac,wire_length_um,511150
+afyon_cabac,wire_length_um,507020
 afyon_cabac-base_eco,bench_batch_cycles,12
 afyon_cabac-base_eco,bench_busy_end_ns,1599.4
 afyon_cabac-base_eco,bench_busy_start_ns,634
@@ -36,23 +37,24 @@ afyon_cabac-base_eco,synth_cells,4815
 afyon_cabac-base_eco,timed_endpoints,13772
 afyon_cabac-base_eco,wire_length_um,511661
 afyon_cabac-refit,bench_batch_cycles,12
-afyon_cabac-refit,bench_busy_end_ns,1599.4
-afyon_cabac-refit,bench_busy_start_ns,634
+afyon_cabac-refit,bench_busy_end_ns,1403.6
+afyon_cabac-refit,bench_busy_start_ns,564.6
 afyon_cabac-refit,bench_latency_cycles,20
-afyon_cabac-refit,cell_area_um2,1824.72
+afyon_cabac-refit,cell_area_um2,1713.88
 afyon_cabac-refit,core_area_um2,185453
 afyon_cabac-refit,die_area_um2,186891
+afyon_cabac-refit,energy_pj,114.347
 afyon_cabac-refit,excepted_endpoints,1018
 afyon_cabac-refit,exceptions,26
-afyon_cabac-refit,hold_slack_ns,0.009198
-afyon_cabac-refit,logic_power_mw,3.90127
-afyon_cabac-refit,max_delays_ns,0.952
-afyon_cabac-refit,period_ns,0.952
-afyon_cabac-refit,power_mw,125.383
-afyon_cabac-refit,setup_slack_ns,0.038353
-afyon_cabac-refit,synth_cells,4735
+afyon_cabac-refit,hold_slack_ns,0.00742
+afyon_cabac-refit,logic_energy_pj,3.66797
+afyon_cabac-refit,max_delays_ns,0.833
+afyon_cabac-refit,period_ns,0.833
+afyon_cabac-refit,power_mw,137.271
+afyon_cabac-refit,setup_slack_ns,0.030252
+afyon_cabac-refit,synth_cells,4822
 afyon_cabac-refit,timed_endpoints,13772
-afyon_cabac-refit,wire_length_um,510088
+afyon_cabac-refit,wire_length_um,505957
 afyon_cabac-refit_eco,bench_batch_cycles,12
 afyon_cabac-refit_eco,bench_busy_end_ns,1599.4
 afyon_cabac-refit_eco,bench_busy_start_ns,634
