@@ -171,14 +171,14 @@ no endpoint with less than 100 ps of setup room. Flat timing reads it at
 Clock tree
 ~~~~~~~~~~
 
-========================================= ================ ================
-Figure                                    Run 36, SS       Run 36, FF
-========================================= ================ ================
-Block mean ``clk`` arrival                609.7 ps         427.7 ps
-Release 1.2's mean (run 30)               600.2 ps         422.5 ps
-Skew across the hierarchy (limit 120 ps)  55.3 ps          47.7 ps
-Port registers from the mean (limit 41.65) 25.5 ps         14.6 ps
-========================================= ================ ================
+============================================ ================ ================
+Figure                                       Run 36, SS       Run 36, FF
+============================================ ================ ================
+Block mean ``clk`` arrival                   609.7 ps         427.7 ps
+Release 1.2's mean (run 30)                  600.2 ps         422.5 ps
+Skew across the hierarchy (limit 120 ps)     55.3 ps          47.7 ps
+Port registers from the mean (limit 41.65)   25.5 ps          14.6 ps
+============================================ ================ ================
 
 The top's tree is the trunk (six SLVT BUFx16f, about 230 ps routed at SS)
 and the builder's tree from the tap, 7 to 19 levels deep (lane pins at 205.3
@@ -243,3 +243,44 @@ Sign-off's ``power`` on the workload at SS, and ``flow/power_periods.py`` on
 the same run's cell table for the power that the same layout would draw at
 952 ps: dynamic energy per cycle over 0.952 ns, plus leakage, which does not
 scale with the clock.
+
+==================== ================= ================= ==================
+Level                At 833 ps         Energy a cycle    At 952 ps, same
+                                                         layout
+==================== ================= ================= ==================
+Lane logic           5.87 mW           4.887 pJ (6.664)  5.25 mW
+Top logic            4.40 mW           3.668 pJ (5.141)  3.89 mW
+Block                137.27 mW         114.35 pJ         125.3 mW
+                                       (134.23)
+==================== ================= ================= ==================
+
+Goals in parentheses. A lane's logic splits into 4.93 mW dynamic and
+0.94 mW leakage at 833 ps, the top's into 4.14 and 0.26 mW. The block at
+952 ps counts each lane's SRAMs with their view's energy over 0.952 ns, the
+2.0 mW each that the specification takes, and their leakage. Release 1.2
+drew 5.24, 3.88 and 125.36 mW at 952 ps, so the layout at 833 ps spends the
+same energy a cycle within about 1%.
+
+Whole sign-off runs
+~~~~~~~~~~~~~~~~~~~
+
+On run 36's layouts, in the working build with ``--record``:
+
+* Lane, in its default folder: SIGNOFF PASS, 28 checks (setup +18.9 ps,
+  hold +2.50 ps, mutants 26 of 30 and 14 of 20, coverage 98.8% of lines
+  and 98.2% of branches, IR 0.47% and 0.50% of its 2.0% share).
+* Base and refit, side by side on 7 cores each: every check passed but
+  ``sdc``, which failed on ``scan_out[15]``:
+  ``output_delay/func: scan_out[15]: [0, 0.3332] ns against the mean clock
+  arrival at SS (min at most 0, max at least 2)``. The scan ports' budget
+  had been written as 40% of the period, and ``scan_out[15]`` is timed on
+  ``clk_reg``, whose period the share was taken of. Written as 0.3332 ns
+  (commit a0aa7b4), ``--only sdc`` passed 23 of 23 items. The rest: setup
+  +30.3 ps, hold +8.15 ps (base) and +7.42 ps (refit), port registers
+  16.2 ps from the mean, mutants 30 of 30 and 18 of 20, IR 0.69% and 0.58%
+  of the top's 1.0%, ``frozen`` on the refit with no change of logic or pin
+  order.
+
+Not run on these layouts: ``make signoff``'s own checks as a whole (flat
+timing, check-final and the views ran by hand as above), and DRC beyond the
+default window sample.
