@@ -200,7 +200,18 @@ The swap keeps 20 ps in the lane and 51 ps at the top (90.4 ps on cells that
 drive outputs) where no floor applies, and every cell of the lane lies under
 the spare grid, so the lane's cells keep 61 to 84 ps. The SLVT share at
 routing is 8.7% of the lane's cells, 4.3% of the top's own and 8.5% of all
-levels (``make check-final``), against 35%.
+levels (``make check-final``), against 35%. The top's 51 ps came from
+release 1.0, where the flow read the top up to 41.0 ps better than
+sign-off. On run 36 the two agree within 0.3 ps on the top's worst path
+(+30.0 ps in the flow, +30.3 ps in sign-off) and the lane's flow reads
+14.4 ps worse than sign-off (+4.5 against +18.9 ps), so both margins hold
+more than the paths need. They were left as they were, because the floors
+bind nearly every swapped cell and the power goals hold with room.
+
+The only RTL change of release 1.3 is the folded read-clear decode in the
+counters' clear (class ``u_regs.results`` and its neighbours), at +41.3 ps
+in run 36's flow timing and +103.4 ps at the register file's tenth
+percentile, so it needed no timing change.
 
 Spare reach at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~
