@@ -118,8 +118,9 @@ the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` on release 1.3's layout, run 36). They hold for both
-revisions, whose trees are the same.
+(``make flat-timing`` on release 1.3's layout, run 36, and again in its
+release run, run 37). They hold for both revisions, whose trees are the
+same.
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
@@ -378,7 +379,7 @@ counters are now in the RTL and no ECO revision is delivered.
 **Clock.** ``clk`` runs at 833 ps (1.2 GHz). ``clk_reg``, scan shift and
 the register port's budgets are unchanged. ``rst_n`` and ``rst_reg_n`` are
 bounded to one core period. Balance your tree to these figures (``make
-flat-timing`` on run 36's layout):
+flat-timing`` on run 36's layout and in release 1.3's release run, run 37):
 
 =================================== ====================== ===================
 Figure                              Release 1.2 (952 ps)   Release 1.3 (833 ps)

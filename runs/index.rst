@@ -489,6 +489,17 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 10,632 (lane, 65%); 135,360 (top)
      - `speed grade <speed_grade.rst>`_
+   * - 37
+     - 2250e9d
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.3 release run: clean checkout, ``make signoff`` passed every step with SIGNOFF PASS for all three in 64.6 minutes; ``--release`` SIGNOFF PASS on all three
+     - as run 36 (final DEFs byte for byte equal)
+     - 0
+     - as run 36
+     - as run 36
+     - 0
+     - 10,632 (lane, 65%); 135,360 (top)
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -529,6 +540,11 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
+
+Run 37 is the release run of release 1.3 (commit 2250e9d): ``make
+signoff`` from a clean checkout passed every step with SIGNOFF PASS for the
+lane, the base and the refit at 833 ps, and its final DEFs equal run 36's
+byte for byte (``runs/release.rst``).
 
 Run 32 is the release run of release 1.2 (commit 612a985): ``make
 signoff`` from a clean checkout, running the top configurations two at a

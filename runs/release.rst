@@ -1,3 +1,83 @@
+Release 1.3 run (run 37)
+========================
+
+Release 1.3 is declared on this run. It ran on commit 2250e9d, whose build inputs
+are those of commit a0aa7b4 (2250e9d adds records only). A clean checkout,
+with an empty build folder and the specification's locked files beside it,
+ran ``make signoff`` (``THREADS=8``, the lane's sign-off on 14 cores, then
+the base and the refit side by side on 7 cores each, then the own checks)
+from 01:29 to 02:34 UTC, 64.6 minutes. The landing checks of the same
+commit ran in another clean checkout at the same time. The ``--release``
+runs followed, each in a folder of its own, the lane's as soon as its whole
+run had ended.
+
+Rebuild
+-------
+
+``make final views`` rebuilt both levels and the refit from synthesis to
+GDS with their views. The final DEFs equal run 36's in the working build
+byte for byte (MD5 ``d806b424`` lane, ``9fc8552d`` base, ``102fca16``
+refit). The 18 hand-off constraints files passed their check with no
+negative slack, and the refit's pin comparison passed::
+
+    PASS  pins: north, west and east pins keep their coordinates; south pins keep order and pitch and move 8.640 um with the edge
+
+Sign-off in ``make signoff``
+----------------------------
+
+::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's ``record`` item compared its figures with the rows of
+``runs/signoff.csv`` that run 36 wrote, and passed. The own checks that
+followed all passed: ``check-final`` (lane utilization 64.8% routed, SLVT
+8.3% of the lane's cells, 6.1% of the top's own, 8.2% of all levels),
+``flat-timing`` on both revisions in both modes (setup +4.5 ps, hold
++2.5 ps at FF, skew 55.3 ps at SS and 47.7 ps at FF, mean ``clk`` arrival
+609.7 ps at SS and 427.7 ps at FF, port registers within 25.5 ps of the
+mean), ``scan-shift``, ``fourstate``, ``regs-test``, ``fourstate-final``,
+``eq`` (both levels and the refit against the RTL and against the base)
+and ``check-route`` on all three layouts::
+
+    make signoff: every step passed
+
+Release runs
+------------
+
+Each configuration's ``--release`` run in the same checkout, in a folder of
+its own, gave SIGNOFF PASS with the release bars, ``release`` true and no
+check left unrun:
+
+================ =========== ============== ============================ =================
+Configuration    Cores       Ran (UTC)      Mutants (all, control)       DRC windows read
+================ =========== ============== ============================ =================
+``cabac_lane``   3           01:48 to 02:29 26 of 30, 14 of 20           37 of 182
+``afyon_cabac``  7           02:36 to 03:10 30 of 30, 18 of 20           402 of 2,006
+refit            6           02:30 to 03:08 30 of 30, 18 of 20           378 of 1,888
+================ =========== ============== ============================ =================
+
+::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lane's ``--release`` run shared the machine with the two top whole runs
+and the landing checks, and the top revisions' with each other. DRC read
+the default window sample only; no other seed was drawn.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean checkout of commit 2250e9d with an empty ``HOME``,
+beside the release run's ``make signoff``: 19 passed, 0 failed, in 2,971 s
+(49.5 minutes) on 8 threads. The top's function sign-off took 1,002 s, the
+``COPIES`` regression 638 s, the route step 111 s and flat timing 360 s.
+The ECO stage and the ECO testbench are no longer among the steps.
+
 Release 1.2 run (run 32)
 ========================
 

@@ -199,7 +199,7 @@ Threshold
 The swap keeps 20 ps in the lane and 51 ps at the top (90.4 ps on cells that
 drive outputs) where no floor applies, and every cell of the lane lies under
 the spare grid, so the lane's cells keep 61 to 84 ps. The SLVT share at
-routing is 8.7% of the lane's cells, 4.3% of the top's own and 8.5% of all
+routing is 8.3% of the lane's cells, 6.1% of the top's own and 8.2% of all
 levels (``make check-final``), against 35%. The top's 51 ps came from
 release 1.0, where the flow read the top up to 41.0 ps better than
 sign-off. On run 36 the two agree within 0.3 ps on the top's worst path
