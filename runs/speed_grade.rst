@@ -163,10 +163,14 @@ Input          Setup SS, run 33 Setup SS, run 36 Hold FF, 33  Hold FF, 36
 ``cmt_data``   +9.4 ps          +41.5 ps         +24.4 ps     +10.0 ps
 ============== ================ ================ ============ ============
 
-``cmt_data[2]`` feeds ``u_commit.west_q`` together with ``cmt_valid`` and
-keeps +10.0 ps at FF in the flow, below the 16 ps aim, because the ECO pads
-no endpoint with less than 100 ps of setup room. Flat timing reads it at
-+2.5 ps.
+Each ``cmt_data`` bit into ``u_commit.data_q`` has delay cells of its own,
+behind the gate that selects it with ``cmt_valid``, and the trim sized each
+to its path, so the commit inputs no longer carry ``cmt_valid``'s need. Only
+``u_commit.west_q`` and ``east_q`` take ``cmt_valid`` and ``cmt_data[2]``
+through one gate, whose delay cells both inputs share because they pad the
+register's own data pin. ``cmt_data[2]`` keeps +10.0 ps at FF there in the
+flow, below the 16 ps aim, because the ECO pads no endpoint with less than
+100 ps of setup room. Flat timing reads it at +2.5 ps.
 
 Clock tree
 ~~~~~~~~~~
