@@ -66,7 +66,9 @@
       "+test=reg_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=workload",
       "+test=contexts",
-      "+test=conservation"
+      "+test=conservation",
+      "+test=reset_write",
+      "+test=release_split"
     ],
     "timescale": "1ns/1ps"
   },

@@ -462,3 +462,46 @@ to T6.
        excludes runs with a register-port reset.
      - the testbench's ``reg_reset`` run and the interface's register map
        and reset table
+
+Release 1.4: the fork mends
+---------------------------
+
+Two faults of release 1.3's lane fork lost a commit's state without any sign
+at the ports. They were found in the design, not in a plan, and are numbered
+F1 and F2. The mend changes no unit, port, register, pipeline stage, budget
+or floorplan, so it had no plan review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case in the design
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - ``rst_n`` falls within two cycles after a commit is taken, while the
+       lane writes its three words into the free cycles between another
+       beat's fork reads, and stays low for 8 to 11 cycles. The reset
+       clears the write queue between words, so the set keeps the new
+       word 0 and the old words 1 and 2, and a later beat on the set counts
+       from neither state (COPIES 4 and 2).
+     - serious
+     - A core reset lets a write whose first word is written finish its
+       other words, and drops the rest of the queue. No fork runs in reset,
+       so the write ends within three cycles.
+     - the testbench's ``reset_write`` run, at every ``COPIES`` value
+   * - F2
+     - With ``COPIES`` 2, a ``RELEASE`` write lands while a beat has its
+       first batch held and its second batch in the copies. The release
+       clears the first batch's commit flag, the second batch is held with
+       its flag set, and a commit whose winner was in the first batch
+       matches the second batch by tag, finds no winner copy, and is
+       neither written nor counted as dropped. The specification described
+       this as a commit that writes nothing.
+     - serious
+     - A commit that matches a held batch of its beat but finds no winner
+       copy there is dropped and counted. The specification and the
+       interface state that every commit is written or dropped and counted.
+     - the testbench's ``release_split`` run at ``COPIES`` 2, 3 and 5

@@ -332,6 +332,11 @@ a beat sees the state of the latest commit taken no later than itself.
 (never sent, already committed or released, or released by the ``RELEASE``
 register) is dropped. The lane counts it in ``DROPPED`` and sets its bit in
 ``STATUS.DROP``. A second commit for one beat is dropped in the same way.
+With ``COPIES`` other than 4, a ``RELEASE`` can find a beat with one batch
+held and the other still being coded. It releases the held batch only, and a
+later commit of that beat is written if its winner was coded in the other
+batch, and is dropped and counted otherwise. Every commit is therefore either
+written or dropped and counted.
 
 **Commit before the result.** A commit sent before its beat's result has left
 the block breaks the rule above. The commit may then be dropped and counted,
@@ -444,7 +449,9 @@ Reset         Minimum low time     Effect
                                    its reset value: queued and held beats,
                                    credits, results and queued commits are
                                    lost, registers return to their reset
-                                   values. ``cand_ready`` and ``res_valid``
+                                   values. A set write that has begun is
+                                   finished, so every set keeps a whole
+                                   state. ``cand_ready`` and ``res_valid``
                                    are 0 from the third rising edge of
                                    ``clk`` after ``rst_n`` falls until the
                                    reset ends; commits are ignored.

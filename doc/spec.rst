@@ -235,25 +235,30 @@ batches are held.
 A commit is matched by tag against the held beats in the cycle after it
 reaches the lane's commit register. A commit with a winner queues a write of
 that copy's 768 bits to set {depth, tag slot}, three words on both SRAMs. A
-release queues nothing. A commit that matches no held beat is dropped and
-pulses ``cmt_dropped``. A slot is freed once every beat with a candidate in it
-has had its commit or release and its queued writes are done.
+release queues nothing. A commit that matches no held beat, or whose winner
+is in none of the held batches that it matches, is dropped and pulses
+``cmt_dropped``. A slot is freed once every beat with a candidate in it has
+had its commit or release and its queued writes are done.
 
 Fork reads have priority over commit writes on the SRAM port. A write takes
 the free cycles one word at a time, and its data stays in the hold slot until
 its last word is written, so a fork for that set meanwhile takes the held data
 instead. Commits never wait for forks to complete beyond those three cycles,
-so a lane cannot stall on its own hold bank.
+so a lane cannot stall on its own hold bank. A core reset empties the write
+queue but lets a write whose first word has been written finish its other
+words, so no set is left part old and part new. No fork runs in reset, so
+the write ends within three cycles, well inside the reset's minimum length.
 
 With ``COPIES`` other than 4 a beat can span two batches. The fork then keeps
 the beat's starting set in a snapshot register, and the later batch loads
 from it, so both halves of a beat code from the same set. A following beat
 joins such a batch only if no write to that set was matched since the
 snapshot. The lane keeps up to four result records, and a fork waits while
-all four are in use. The ``RELEASE`` register releases the beats that are
-held at that edge; with ``COPIES`` other than 4, a beat whose second batch is
-still in the copies keeps that batch pending, and a later commit whose winner
-was in the released batch writes nothing.
+all four are in use. The ``RELEASE`` register releases the batches that are
+held at that edge. With ``COPIES`` other than 4, a beat whose other batch is
+still in the copies keeps that batch, and a later commit of the beat is
+written if its winner is there and dropped and counted if it was in the
+released batch.
 
 Pipeline, latency and rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

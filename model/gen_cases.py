@@ -10,8 +10,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac_model import (SHIFT_IDX, Candidate, Header, LaneStore, binarize,  # noqa: E402
-                         code_bin, code_candidate, initial_set, pack_beat, pack_commit,
-                         pack_result)
+                         code_beat, code_bin, code_candidate, initial_set, pack_beat,
+                         pack_commit, pack_result)
 
 # Threads of the bench: beats of lane n, commits of lane n (8 + n), control, register port
 THREADS = 18
@@ -1618,6 +1618,229 @@ def run_contexts(copies):
     return script
 
 
+# Sets torn between two commits
+
+WORD_BITS = 128
+
+
+def pack_set(contexts):
+    word = 0
+    for index, (p0, p1) in enumerate(contexts):
+        word |= (p0 | (p1 << 10)) << (24 * index)
+    return word
+
+
+def unpack_set(word):
+    contexts = []
+    for index in range(32):
+        value = (word >> (24 * index)) & 0xFFFFFF
+        contexts.append((value & 0x3FF, value >> 10))
+    return tuple(contexts)
+
+
+def mixed_sets(old, new):
+    """Sets that take some word addresses from old and the rest from new, on both SRAMs."""
+    old_word = pack_set(old)
+    new_word = pack_set(new)
+    mixes = []
+    for choice in range(1, 7):
+        mask = 0
+        for word in range(3):
+            if choice >> word & 1:
+                mask |= ((1 << WORD_BITS) - 1) << (WORD_BITS * word)
+        mask |= mask << (WORD_BITS * 3)
+        mix = unpack_set((new_word & mask) | (old_word & ~mask))
+        if mix not in (old, new) and mix not in mixes:
+            mixes.append(mix)
+    return mixes
+
+
+def tear_probe(rng, skipctx, old, new, pool=200):
+    """Four candidates whose counts tell every mix of old and new apart from both whole sets."""
+    mixes = mixed_sets(old, new)
+    needed = {(index, whole) for index in range(len(mixes)) for whole in (0, 1)}
+    chosen = []
+    for candidate in (random_candidate(rng) for _ in range(pool)):
+        bins, bypass = binarize(candidate, skipctx)
+        counts = [code_candidate(state, bins, bypass)[0] for state in (old, new)]
+        covered = set()
+        for index, mix in enumerate(mixes):
+            count = code_candidate(mix, bins, bypass)[0]
+            covered |= {(index, whole) for whole in (0, 1) if count != counts[whole]}
+        if covered & needed:
+            chosen.append(candidate)
+            needed -= covered
+        if not needed or len(chosen) == 4:
+            break
+    if needed:
+        return None
+    while len(chosen) < 4:
+        chosen.append(random_candidate(rng))
+    rng.shuffle(chosen)
+    return chosen
+
+
+def fresh_state(rng, qps):
+    """Fields, candidates and winner of a fresh beat, and the state that its commit writes."""
+    fields = dict(qp=rng.choice(qps), init_type=rng.randint(0, 2), skipctx=rng.randint(0, 3))
+    candidates = mixed_candidates(rng, 0.5)
+    winner = rng.randint(0, 3)
+    header = Header(0, 0, fields["qp"], fields["init_type"], 1, fields["skipctx"])
+    start_set = initial_set(fields["qp"], fields["init_type"])
+    return fields, candidates, winner, code_beat(header, candidates, start_set).finals[winner]
+
+
+def reset_write_try(script, lane, set_index, offset, length, extra_gap, after):
+    """Commit a new state to a set, assert rst_n a few cycles later, then probe the set."""
+    rng = script.rng
+    slot = set_index & 7
+    depth = set_index >> 3
+
+    # Choose two states and a probe that tells every mix of them apart
+    candidates = None
+    while candidates is None:
+        old_fields, old_candidates, old_winner, old = fresh_state(rng, QPS[:5])
+        new_fields, new_candidates, new_winner, new = fresh_state(rng, QPS[-5:])
+        fields = random_beat_fields(rng)
+        candidates = tear_probe(rng, fields["skipctx"], old, new)
+
+    # Wait for the previous try to end
+    if after is not None:
+        script.op(lane, OP_WAIT_CMT, after)
+    settle_lane(script, lane)
+
+    # Write the old state well ahead
+    first = script.beat(lane, slot, rng.randint(0, 7), 1, candidates=old_candidates, **old_fields)
+    first_commit = script.commit(first, old_winner, depth, delay=2)
+    script.op(lane, OP_WAIT_CMT, first_commit)
+    script.delay(lane, 40)
+
+    # Commit the new state
+    source = script.beat(lane, slot, rng.randint(0, 7), 1, candidates=new_candidates, **new_fields)
+    source_commit = script.commit(source, new_winner, depth, delay=2)
+
+    # Keep the SRAM port busy with a fork of another set while the words are written
+    extra = None
+    script.op(lane, OP_WAIT_CMT, source_commit)
+    if extra_gap is not None:
+        extra = probe(script, lane, BUSY_SET, gap=extra_gap, candidates=short_candidates(rng, 8))
+
+    # Assert rst_n in the cycles after the commit
+    script.op(CONTROL, OP_WAIT_CMT, source_commit)
+    script.delay(CONTROL, offset)
+    script.op(CONTROL, OP_RESET_CORE, length)
+
+    # Probe the set as the reset ends, with either whole state accepted
+    check = script.beat(lane, slot, depth, 0, candidates=candidates, send=None, **fields)
+    check.held.outcomes.append(code_beat(check.header, candidates, old))
+    script.op(CONTROL, OP_SEND, check.index)
+    if extra is not None:
+        script.commit(extra, 7, delay=2)
+    done = script.commit(check, 7, delay=2)
+    script.op(lane, OP_WAIT_TAKEN, check.index)
+    return done
+
+
+BUSY_SET = 63
+
+
+def run_reset_write(copies):
+    script = Script("reset_write", copies, seed=163, init_core=8, init_reg=4)
+    rng = script.rng
+    start(script, "reset_write: a set on every lane for the forks that compete with the writes")
+    for lane in range(8):
+        beat = script.beat(lane, BUSY_SET & 7, rng.randint(0, 7), 1, **random_beat_fields(rng))
+        script.commit(beat, rng.randint(0, 3), BUSY_SET >> 3, delay=2)
+        settle_lane(script, lane)
+    after = None
+    for extra_gap in (None, 0, 1, 2, 3, 4, 5):
+        start(script, "reset_write: rst_n after a commit on every lane, fork %s" % (
+            "none" if extra_gap is None else "%d cycles after the commit" % extra_gap))
+        for lane in range(8):
+            for offset in range(4):
+                length = 8 + (lane + offset) % 4
+                set_index = rng.randint(0, BUSY_SET - 1)
+                after = reset_write_try(script, lane, set_index, offset, length, extra_gap, after)
+    script.barrier()
+    script.finish()
+    return script
+
+
+# RELEASE between the batches of a beat
+
+def release_split_try(script, lane, wait, gap):
+    """RELEASE a lane while the last batch of a beat may still be in the copies."""
+    rng = script.rng
+    copies = script.copies
+    commit_thread = script.commit_thread(lane)
+    set_index = rng.randint(0, 63)
+    slot = set_index & 7
+    depth = set_index >> 3
+
+    # Give the set a known state
+    settle_lane(script, lane)
+    first = script.beat(lane, slot, rng.randint(0, 7), 1, **random_beat_fields(rng))
+    script.commit(first, rng.randint(0, 3), depth, delay=2)
+
+    # Fill the hold bank, then queue the beats of the set
+    fill_count = 4 if copies == 5 else 2
+    fills = [script.beat(lane, (slot + 1 + index) & 7, rng.randint(0, 7), 1,
+                         candidates=short_candidates(rng, 8), **random_beat_fields(rng))
+             for index in range(fill_count)]
+    fields = random_beat_fields(rng)
+    split_beats = []
+    for _ in range(2 if copies == 5 else 1):
+        split_beats.append(script.beat(lane, slot, depth, 0,
+                                       candidates=[candidate_with_bins(rng, 17) for _ in range(4)],
+                                       **fields))
+
+    # Free one slot, so the first batch moves into the hold bank and the last one is coded
+    script.wait_result(commit_thread, fills[-1])
+    script.delay(commit_thread, wait)
+    freed = script.commit(fills[0], 7, delay=0)
+
+    # RELEASE the lane soon after. At COPIES 5 the first batch also holds the previous
+    # beat, so its result shows when that batch is held.
+    if copies == 5:
+        script.op(REGPORT, OP_WAIT_RES, split_beats[0].index)
+    else:
+        script.op(REGPORT, OP_WAIT_CMT, freed)
+    script.delay(REGPORT, gap)
+    script.release_register(1 << lane)
+    script.barrier()
+
+    # Commit a candidate of the first batch, then the beats that the RELEASE freed
+    split = split_beats[-1]
+    winner = 0 if copies == 5 else rng.randint(0, 1)
+    script.commit(split, winner, delay=2)
+    for beat in fills[1:] + split_beats[:-1]:
+        script.commit(beat, 7, delay=2)
+    settle_lane(script, lane)
+
+    # Check the drops, then the set
+    script.barrier()
+    script.op(REGPORT, OP_READ_COUNTER, DROPPED)
+    read_status(script, 0)
+    script.op(REGPORT, OP_WRITE, STATUS, 1 << (24 + lane))
+    script.barrier()
+    check = probe(script, lane, set_index)
+    script.commit(check, 7)
+    settle_lane(script, lane)
+
+
+def run_release_split(copies):
+    script = Script("release_split", copies, seed=167)
+    # Wait at least one clk_reg cycle, because an outer lane matches the freeing commit
+    # later, and a RELEASE before the first batch is held leaves the beat unreleased.
+    for gap in (1, 2, 3):
+        start(script, "release_split: RELEASE %d clk_reg cycles after a slot is freed" % gap)
+        for wait in range(24, 36):
+            release_split_try(script, wait % 8, wait, gap)
+    script.barrier()
+    script.finish()
+    return script
+
+
 RUNS = {
     "contexts": run_contexts,
     "traffic": run_traffic,
@@ -1630,10 +1853,12 @@ RUNS = {
     "reg_reset": run_reg_reset,
     "workload": run_workload,
     "conservation": run_conservation,
+    "reset_write": run_reset_write,
+    "release_split": run_release_split,
 }
 
-# Runs whose vectors depend on the number of coder copies
-COPIES_VARIANTS = ("commits",)
+# Runs whose vectors depend on the number of coder copies, and the counts with files of their own
+COPIES_VARIANTS = {"commits": (2, 3, 5), "release_split": (5,)}
 
 
 def compare(folder, reference):
@@ -1660,9 +1885,8 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             for name in args.runs:
                 RUNS[name](4).write(folder)
-                if name in COPIES_VARIANTS:
-                    for copies in (2, 3, 5):
-                        RUNS[name](copies).write(folder, ".c%d" % copies)
+                for copies in COPIES_VARIANTS.get(name, ()):
+                    RUNS[name](copies).write(folder, ".c%d" % copies)
             stale = compare(folder, args.out)
         for entry in stale:
             print("vectors: %s differs from the model's output" % entry)
@@ -1674,9 +1898,8 @@ def main():
         script.write(args.out)
         print("%-13s %5d beats %6d ops %5d commits" % (
             name, len(script.beats), sum(len(t) for t in script.threads), script.commits))
-        if name in COPIES_VARIANTS:
-            for copies in (2, 3, 5):
-                RUNS[name](copies).write(args.out, ".c%d" % copies)
+        for copies in COPIES_VARIANTS.get(name, ()):
+            RUNS[name](copies).write(args.out, ".c%d" % copies)
     total = sum(os.path.getsize(os.path.join(args.out, entry)) for entry in os.listdir(args.out))
     print("tests/cases holds %.2f MB" % (total / 1e6))
     if total > 5e6:

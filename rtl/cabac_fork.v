@@ -762,10 +762,20 @@ module cabac_fork #(
     wire       write_pop = write_last;
     wire [ENTRY_BITS-1:0] write_push_at = write_count[ENTRY_BITS-1:0] - {{(ENTRY_BITS-1){1'b0}}, write_pop};
 
+    // Finish a set write that has begun when the reset comes, and drop the
+    // rest of the queue. No fork runs in reset, so the write ends within three
+    // cycles, and the set is never left part old and part new.
+    wire write_begun = (write_step != 2'd0) | write_go;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_count <= 4'd0;
-            write_step <= 2'd0;
+            if (write_begun && !write_last) begin
+                write_count <= 4'd1;
+                write_step <= write_step + {1'b0, write_go};
+            end else begin
+                write_count <= 4'd0;
+                write_step <= 2'd0;
+            end
         end else begin
             write_count <= write_count + {3'd0, commit_write} - {3'd0, write_pop};
             if (write_go) begin
@@ -808,7 +818,10 @@ module cabac_fork #(
             dropped <= 1'b0;
             used <= 3'd0;
         end else begin
-            dropped <= commit_valid & ~commit_hit;
+            // A RELEASE can free the first batch of a beat whose second batch
+            // was still in the copies. A commit whose winner was in the freed
+            // batch then matches the later batch only, and is dropped.
+            dropped <= commit_valid & ~(commit_hit & (commit_release | commit_win));
             used <= used_count;
         end
     end

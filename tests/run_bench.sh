@@ -30,6 +30,8 @@ runs=(
     "+test=workload"
     "+test=contexts"
     "+test=conservation"
+    "+test=reset_write"
+    "+test=release_split"
 )
 
 usage() {
