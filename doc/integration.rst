@@ -142,7 +142,7 @@ your registers on the other side of each port must be clocked at that mean
 arrival: balance your tree so that the block's ``clk`` pin leads your
 registers by about 600 ps at SS and 423 ps at FF. Any difference between your
 registers and the block's mean comes out of the port budgets below. The
-block's port registers sit within 48 ps (5% of the period) of the mean.
+block's port registers sit within 41.65 ps (5% of the period) of the mean.
 
 In shift mode both clocks come from the tester at 100 MHz, in phase, and are
 timed together. Chain 15 passes from ``clk`` flip-flops to ``clk_reg``
@@ -200,8 +200,8 @@ valid/ready rules of the candidate and result ports, the four-phase register
 port handshake, and the sender's rules for commits and releases (each beat
 gets exactly one commit or release, after its result has left the block; a
 beat's lane needs a commit or release before the sender waits for a third
-result from that lane; full rate needs each commit within 18 − 2h cycles of
-``res_valid``).
+result from that lane, or for the result of any beat sent after that third
+beat; full rate needs each commit within 17 − 2h cycles of ``res_valid``).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

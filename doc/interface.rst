@@ -314,10 +314,12 @@ Ordering and outcomes
 ---------------------
 
 Order is kept per port: results of one lane leave in the order of their beats.
-Results of different lanes may leave in any order. The return spine shares
-each hop between a lane's own results and those of the lanes further out, so
-a lane's result leaves before more than 16 results of other lanes have left
-after it was ready.
+Results of different lanes may leave in any order. At each hop of the return
+spine, a waiting result of that lane and a waiting result from the lanes
+further out take turns, and the collector takes turns between lanes 0 to 3
+and lanes 4 to 7. No result waits for ever, and while every lane has results
+waiting, lanes 3 and 4 get a quarter of the result port each, lanes 2 and 5
+an eighth, and lanes 0, 1, 6 and 7 a sixteenth.
 
 **Commit and beat on one set.** A beat sees every commit to its set that was
 taken at the ports in an earlier cycle or in the same cycle as the beat. A
@@ -343,25 +345,31 @@ the block breaks the rule above. The commit may then be dropped and counted,
 and the beat then waits for a commit that never comes.
 
 **Beat for a masked lane.** A beat whose lane has its bit of ``LANE_MASK`` at 0
-is taken, counted in ``MASKED`` and discarded. No result comes back.
+is taken, counted in ``MASKED`` and discarded. No result comes back. The mask
+is applied when the beat leaves the dispatcher's two-beat buffer, so a
+``LANE_MASK`` write also decides beats that were taken earlier and still
+wait there.
 
 **Beat for a lane without credit.** Each lane takes up to two queued beats.
-A beat for a lane whose queue is full waits at the head of the candidate port,
-and ``cand_ready`` stays low until that lane frees a place, also for beats of
-other lanes. Spread beats over the lanes to avoid this.
+A beat for a lane whose queue is full is still taken into the dispatcher's
+two-beat buffer, where it waits at the head. The port takes at most one more
+beat, and ``cand_ready`` then stays low until that lane frees a place, also
+for beats of other lanes. A taken beat cannot be withdrawn. Spread beats over
+the lanes to avoid this.
 
 **Held beats.** A lane holds the final states of its beats until they are
 committed or released. It has room for two batches (``COPIES`` = 4), which is
 one beat kept for comparison and one more being coded. The result of a beat
 leaves only once all its states are held. The sender must therefore commit or
 release a beat of a lane before it waits for the result of a third beat from
-that lane. A sender that keeps only the best candidate so far and releases the
-loser after each result meets this rule.
+that lane, or for the result of any beat that it sent after that third beat.
+A sender that keeps only the best candidate so far and releases the loser
+after each result meets this rule.
 
 **Commit deadline for full rate.** A lane codes one batch every 12 cycles
 when the commit of each beat is taken within D cycles of that beat's
-``res_valid``, with D = 18 − 2h for a lane h hops from the centre (h = 3 − n
-for lane n below 4 and n − 4 above: D is 12 at lanes 0 and 7, 18 at lanes 3
+``res_valid``, with D = 17 − 2h for a lane h hops from the centre (h = 3 − n
+for lane n below 4 and n − 4 above: D is 11 at lanes 0 and 7, 17 at lanes 3
 and 4). A later commit costs throughput and loses nothing.
 
 Latency and rate
@@ -370,9 +378,8 @@ Latency and rate
 A beat of candidates with at most eight context-coded bins, sent to an idle
 lane, gives ``res_valid`` at most 21 cycles after it was taken (20 at lanes 0
 and 7 in the plan, fewer nearer the centre), and with ``res_ready`` at 1. Each
-lane takes a new batch every 12 cycles for such candidates. Candidates with
-more bins take one cycle more for each bin of the longest candidate above
-eight.
+lane takes a new batch every 12 cycles for such candidates. A batch takes one
+cycle more for each bin above eight of its own longest candidate.
 
 Register map
 ------------
@@ -415,6 +422,10 @@ Resets). Reserved bits read 0. A register write takes effect in the ``clk``
 domain before ``reg_ack`` rises. A read is never performed again after a core
 reset (only a write is), so it clears once.
 
+A commit and a ``RELEASE`` of its lane that arrive within a few cycles take
+effect in either order. The commit is then either written or dropped and
+counted.
+
 Release 1.2's base and refit layouts left the counters unchanged on a read and
 cleared them on a write, and its ECO revisions, which the chip took, behaved
 as this table. From release 1.3 on, read-clear is the design's own behaviour.
@@ -431,8 +442,15 @@ The register port uses a four-phase handshake on ``clk_reg``:
 #. The requester drops ``reg_req``.
 #. The block drops ``reg_ack``. A new request may start once ``reg_ack`` is 0.
 
-An access takes about 7 ``clk_reg`` cycles at the 200 MHz and 1.2 GHz clocks. ``reg_rdata`` holds its value
-until the next access.
+At the rated clocks (200 MHz and 1.2 GHz), ``reg_ack`` rises at the fourth
+rising edge of ``clk_reg`` after ``reg_req`` rises, or at the sixth when
+``reg_req`` rises in the cycle in which the previous access's ``reg_ack``
+fell, because that acknowledge must first clear its synchronizer. A
+synchronizer that resolves a cycle late adds one edge in each direction, so
+``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``reg_req``. A requester
+that drops ``reg_req`` as soon as it sees ``reg_ack`` finds ``reg_ack`` at 0
+one edge later, 5 to 7 cycles after it raised ``reg_req``. ``reg_rdata``
+holds its value until the next access.
 
 Resets
 ------
@@ -478,8 +496,15 @@ The register port reset ends at the third rising edge of ``clk_reg`` after
 
 While ``rst_n`` is low, the register port takes no access: a request waits,
 without ``reg_ack``, until the core has left reset, and is then served. A
+write is in progress from ``reg_req`` rising until ``reg_ack`` has fallen. A
 write that was in progress when ``rst_n`` fell is performed again after the
 reset, so a write to a clear-on-write counter clears it after the reset too.
+When ``rst_n`` falls within two ``clk`` cycles either side of the fall of
+``reg_ack``, the write may or may not be repeated. A core reset that falls
+later returns the written register to its reset value, as every other. The
+repeated write takes effect at the edge that ends the core reset, so after a
+repeated write of ``ENABLE`` at 0 one more beat can be taken at the next
+edge.
 A read that was in progress returns the value read before the reset, or, if
 it had not been performed yet, the value after the reset. Both resets must be
 asserted at power-up.

@@ -284,7 +284,8 @@ Edge          Event
 The worst lane gives 20 cycles against the limit of 21, as the testbench's
 workload run measures (``FIGURE latency_cycles 20``). With ``COPIES`` at 2 or
 3 every beat takes two batches, and the latency is 24 + 2h cycles, so only
-``COPIES`` of 4 or 5 meet the limit. A copy is busy for
+``COPIES`` of 4 or 5 meet the limit. Each batch takes one cycle more for each
+bin above eight of its own longest candidate. A copy is busy for
 ten cycles a batch, and each SRAM for at most six cycles of twelve (three
 reads and three writes).
 
