@@ -12,3 +12,11 @@ proc extract_for_timing {rules} {
 proc clock_tree_bounds {max_skew} {
     return [list -max_skew $max_skew]
 }
+
+# Repair every end within reach
+# laypnr's setup repair stops at its worst end once that end misses by more
+# than a few percent of the period; -close_reachable has it go on with the
+# other ends and hold the worst one.
+proc repair_reachable_ends {} {
+    set_opt_config -close_reachable 1
+}
