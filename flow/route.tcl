@@ -24,6 +24,7 @@ set setup_options [expr {$level eq "cabac_lane" ? "-few_cells" : ""}]
 if {$level eq "afyon_cabac"} {
     lappend setup_options -setup_margin 54.0
 }
+
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
@@ -90,6 +91,15 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
+# Go on past an end that can't be closed on global routes
+# The top's scan_out paths in function mode, from the dispatcher to the east
+# edge, read up to about 55 ps short on global routes and met after detailed
+# routing (run 38's first top). Repair stopped at them and left the dropped
+# counter's adder at 0.2 ps, so the top repairs the ends within reach.
+if {$level eq "afyon_cabac"} {
+    repair_reachable_ends
+}
 repair_timing -setup {*}$setup_options
 unset_dont_use $hold_cells
 if {$level eq "cabac_lane"} {
