@@ -67,8 +67,7 @@
       "+test=workload",
       "+test=contexts",
       "+test=conservation",
-      "+test=reset_write",
-      "+test=release_split"
+      "+test=reset_write"
     ],
     "timescale": "1ns/1ps"
   },

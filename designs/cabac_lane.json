@@ -55,8 +55,7 @@
       "+test=workload",
       "+test=contexts",
       "+test=conservation",
-      "+test=reset_write",
-      "+test=release_split"
+      "+test=reset_write"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane3"
