@@ -533,35 +533,32 @@ Area                             116.7 um2         76.4 um2
 ================================ ================= ===================
 
 At 833 ps the grid and its area stay as they are, and the reach is derived
-again from the routed layouts' own slack (``flow/spare_reach.tcl``, run 36).
-The threshold swap keeps each region's floor, so it takes no region below
-half its pitch where a path's own slack allows. The regions whose reach
-still falls below half the pitch are listed with the register groups under
-their floor. A late fix that lands on these registers must bring its own
-timing fix, such as a resized driver or a shorter path to the spare.
+again from the routed layouts' own slack (``flow/spare_reach.tcl`` with
+sign-off's SS parasitics, run 38). The threshold swap keeps each region's
+floor, so it takes no region below half its pitch where a path's own slack
+allows. The regions whose reach still falls below half the pitch are listed
+with the register groups under their floor. A late fix that lands on these
+registers must bring its own timing fix, such as a resized driver or a
+shorter path to the spare.
 
 =========== ========= ======== ======== ======== ===============================
 Region      p10 slack Reach    Pitch/2  Floor    Register groups under the floor
 =========== ========= ======== ======== ======== ===============================
-Lane S      41.0 ps   0.0 um   7.8 um   68.4 ps  coder context registers
-                                                 (``g_context[*].value``)
-Lane W      44.2 ps   0.0 um   5.3 um   61.0 ps  ``lps_table``, ``record_bins``,
-                                                 ``count_value``
-Lane centre 42.7 ps   0.0 um   6.8 um   65.2 ps  coder context registers,
+Lane centre 59.2 ps   4.7 um   6.8 um   65.2 ps  coder context registers
+                                                 (``g_context[*].value``),
                                                  ``init_word``
-Lane NW     47.1 ps   0.7 um   7.5 um   67.5 ps  ``entry_info``
-Lane N      62.0 ps   5.7 um   8.2 um   69.6 ps  ``entry_info``, coder context
-                                                 registers
-Top north   44.2 ps   0.0 um   21.6 um  109.7 ps ``u_dispatch.head_data``,
+Lane NW     62.2 ps   5.7 um   7.5 um   67.5 ps  ``entry_info``
+Lane S      61.0 ps   5.3 um   7.8 um   68.4 ps  coder context registers,
+                                                 ``lps_table``, ``init_word``
+Top north   59.4 ps   4.8 um   21.6 um  109.7 ps ``u_dispatch.head_data``,
                                                  ``spare_data``
-Top south   53.8 ps   2.9 um   16.1 um  93.2 ps  ``u_commit.data_q``,
+Top south   49.3 ps   1.4 um   16.1 um  93.2 ps  ``u_commit.data_q``,
                                                  ``u_collect`` stages
 =========== ========= ======== ======== ======== ===============================
 
-The lane's south-west, south-east, east and north-east regions and the
-top's register file keep their reach (14.3 to 23.5 um against half-pitches
-of 3.0 to 12.8 um). The top's route step repairs setup to the register
-file's floor, 54 ps.
+The lane's other six regions and the top's register file keep their reach
+(8.0 to 29.1 um against half-pitches of 3.0 to 12.8 um). The top's route
+step repairs setup to the register file's floor, 54 ps.
 
 Refit
 -----
