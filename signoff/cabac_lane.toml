@@ -2,6 +2,13 @@
 include = "signoff/cabac_lane.limits.toml"
 design = "designs/cabac_lane.json"
 
+# Give the mutant analysis twice the default time
+# Mutant 27 (the init word's load enable held at 1) changes only reads that
+# no output uses. Run 38 set it aside, and run 39's release run, on a
+# loaded machine, ended the analysis undecided and kept it as a survivor
+# (25 of 30 caught against the bar of 85%).
+patience = 2
+
 [files]
 synth = "build/cabac_lane/synth/cabac_lane.v"
 def = "build/cabac_lane/final/cabac_lane.def"
