@@ -6,7 +6,9 @@ revisions: the base, and the refit, which gives the RD cost block a strip
 along the south edge. Release 1.2 delivered each revision with the
 read-clear ECO applied in metal. From release 1.3 on, the read-clear
 counters are in the RTL, the core clock runs at 1.2 GHz, and the chip takes
-the base and the refit themselves (see "Changes in release 1.3"). Both
+the base and the refit themselves (see "Changes in release 1.3"), and
+release 1.4 mends two faults of the lane's fork (see "Changes in release
+1.4"). Both
 revisions contain the same netlist, the same eight lane
 partitions (``cabac_lane``, placed as ``u_lane0`` to ``u_lane7``) and the same
 clock trees and power grid. This guide is for the team that places the block
@@ -118,29 +120,28 @@ the eight lane clock pins and the top's registers; each lane has its own tree
 behind its pin. ``clk_reg`` has a small tree in the west margin. The figures
 below are the clock arrival at the registers, measured from the pin, by flat
 timing across the hierarchy with every lane's netlist and parasitics
-(``make flat-timing`` on release 1.3's layout, run 36, and again in its
-release run, run 37). They hold for both revisions, whose trees are the
-same.
+(``make flat-timing`` on release 1.4's layout, run 38). They hold for both
+revisions, whose trees are the same.
 
 =========== ======== ====================== ====================== =============
 Clock       Corner   Mean arrival           Spread (min to max)    Registers
 =========== ======== ====================== ====================== =============
-``clk``     SS       609.7 ps               585.4 to 640.7 ps      101,073
-``clk``     FF       427.7 ps               406.6 to 454.4 ps      101,073
-``clk_reg`` SS       141.5 ps               138.3 to 142.3 ps      65
-``clk_reg`` FF       98.3 ps                94.6 to 99.2 ps        65
+``clk``     SS       630.6 ps               606.4 to 656.1 ps      101,073
+``clk``     FF       441.9 ps               424.9 to 468.1 ps      101,073
+``clk_reg`` SS       139.5 ps               139.1 to 140.2 ps      65
+``clk_reg`` FF       98.5 ps                98.1 to 100.5 ps       65
 =========== ======== ====================== ====================== =============
 
-The block's own skew on ``clk``, lanes and top together, is 55.3 ps at SS
-and 47.7 ps at FF, within the 120 ps that the specification allows. The
-top's own registers sit 13.2 ps after the mean at SS. The SRAMs' clock pins
-arrive within the same spread (590.9 to 618.3 ps at SS).
+The block's own skew on ``clk``, lanes and top together, is 49.7 ps at SS
+and 43.3 ps at FF, within the 120 ps that the specification allows. The
+top's own registers sit 6.0 ps after the mean at SS. The SRAMs' clock pins
+arrive within the same spread (618.1 to 639.5 ps at SS).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin, so the insertion delay does not eat them. In return,
 your registers on the other side of each port must be clocked at that mean
 arrival: balance your tree so that the block's ``clk`` pin leads your
-registers by about 600 ps at SS and 423 ps at FF. Any difference between your
+registers by 630.6 ps at SS and 441.9 ps at FF. Any difference between your
 registers and the block's mean comes out of the port budgets below. The
 block's port registers sit within 41.65 ps (5% of the period) of the mean.
 
@@ -226,25 +227,24 @@ than with the project's constraints, or if any slack is negative.
 The slacks are the same within 0.01 ps except at ports whose registers share
 more of the clock tree with the standing register than the trunk. There the
 project's constraints take common-path credit deeper in the tree than one
-number can carry, and the hand-off slack is lower (function mode, run 25's
-layout):
+number can carry, and the hand-off slack is lower (function mode, release
+1.4's layout, run 38):
 
 =============== =============================== =================================
 Level           Figures lower                   Largest difference
 =============== =============================== =================================
-``cabac_lane``  14 to 294 of 2,122              10.8 ps at SS, 7.1 at FF, 8.5 at
+``cabac_lane``  154 to 634 of 2,122             24.3 ps at SS, 2.0 at FF, 2.5 at
                                                 TT
-``afyon_cabac`` 294 or 295 of 1,252, both       40.4 ps at SS, 27.0 at FF,
-                revisions                       22.7 at TT
+``afyon_cabac`` 226 to 251 of 1,252, both       53.1 ps at SS, 25.5 at FF,
+                revisions                       34.0 at TT
 =============== =============================== =================================
 
-At the top these are outputs (``res_*``, ``cand_ready``, ``reg_*`` and
-``scan_out``, the worst), and at FF and TT also the slack that the timer
-gives the ``clk`` pin itself. The threshold swap kept the cells that drive
-outputs 39.4 ps above its margin for this reason. Every slack with the
-hand-off constraints is positive: at least +38.1 ps setup at SS (+40.4 ps in
-the refit) and +7.8 ps hold at FF at the top, and +12.4 ps and +2.3 ps in
-the lane. The list of each is in ``handoff_check/`` of the views.
+At the top these are outputs (``res_*``, ``cand_ready``, ``reg_rdata`` and
+``scan_out``, ``res_data`` the worst), and in the lane ``scan_out`` is the
+worst. Every slack with the hand-off constraints is positive: at least
++16.4 ps setup at SS (+18.8 ps in the refit) and +13.2 ps hold at FF
+(+12.1 ps in the refit) at the top, and +16.9 ps and +3.1 ps in the lane.
+The list of each is in ``handoff_check/`` of the views.
 
 Resets
 ------
@@ -409,6 +409,38 @@ the counter at that cycle's events, and a write clears it and keeps its
 cycle's events. A read that ``rst_reg_n`` abandons may or may not have
 restarted its counter (the *Afyon-CABAC interface*, "Register map" and
 "Resets").
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is release 1.3 with two faults of the lane's fork mended. The
+clock, ports, budgets, outline, pins, power grid and registers are as in
+release 1.3.
+
+**Function.** A core reset that falls while a lane writes a commit's set no
+longer leaves the set part old and part new: the write finishes and every
+set keeps a whole state. With ``COPIES`` other than 4 (not the delivered
+configuration), a commit whose winner was in a batch that ``RELEASE`` freed
+is now dropped and counted, so every commit is written or dropped and
+counted. The *Afyon-CABAC interface* also states more of what the sender can
+rely on: the commit deadline for full rate is 17 − 2h cycles, a beat for a
+lane without credit is taken and holds the port, and the register port's
+access length and the repeat of a write across a core reset are given.
+
+**Clock.** The layout was built again, and the tree builder balanced the
+top's registers against the new lanes' arrival (``make flat-timing``, run
+38):
+
+=================================== ====================== ===================
+Figure                              Release 1.3            Release 1.4
+=================================== ====================== ===================
+Block mean ``clk`` arrival, SS, FF  609.7 ps, 427.7 ps     630.6 ps, 441.9 ps
+Skew across the hierarchy, SS, FF   55.3 ps, 47.7 ps       49.7 ps, 43.3 ps
+Port registers from the mean, SS    25.5 ps                25.5 ps
+=================================== ====================== ===================
+
+The mean is 20.9 ps later at SS and 14.2 ps later at FF than in release
+1.3, which is an interface change. Balance your tree to the new figures.
 
 Limitations
 -----------

@@ -317,9 +317,9 @@ Order is kept per port: results of one lane leave in the order of their beats.
 Results of different lanes may leave in any order. At each hop of the return
 spine, a waiting result of that lane and a waiting result from the lanes
 further out take turns, and the collector takes turns between lanes 0 to 3
-and lanes 4 to 7. No result waits for ever, and while every lane has results
-waiting, lanes 3 and 4 get a quarter of the result port each, lanes 2 and 5
-an eighth, and lanes 0, 1, 6 and 7 a sixteenth.
+and lanes 4 to 7. No result waits indefinitely, and while every lane has
+results waiting, lanes 3 and 4 get a quarter of the result port each, lanes
+2 and 5 an eighth, and lanes 0, 1, 6 and 7 a sixteenth.
 
 **Commit and beat on one set.** A beat sees every commit to its set that was
 taken at the ports in an earlier cycle or in the same cycle as the beat. A

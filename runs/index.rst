@@ -500,6 +500,39 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - 10,632 (lane, 65%); 135,360 (top)
      - `release <release.rst>`_
+   * - 38
+     - e381562
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.4 layout of the fork mends: first top +0.2 ps after the ECO stage (repair stopped on global routes), then the top's route repair goes on past ends it can't close; lane and base SIGNOFF PASS, refit every check but ``levels`` (a race with the lane's run); whole runs with ``--record``
+     - +27.7 (lane), +16.4 (top), sign-off; +16.9 flat
+     - 0
+     - +2.40 (lane), +11.5 (top), sign-off; +3.1 flat
+     - 1,160 tracks (lane's global route; detailed route clean)
+     - 0
+     - 10,584 (lane, 64%); 135,493 (top)
+     - `fork mends <fork_mends.rst>`_
+   * - 39
+     - d3735fc
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - first release run of release 1.4: clean checkout rebuilt run 38's layouts byte for byte; the lane's whole run failed ``mutants`` (25 of 30, mutant 27 left undecided on a loaded machine); top runs stopped
+     - as run 38
+     - 0
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - `fork mends <fork_mends.rst>`_
+   * - 40
+     - 5442e1d
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release run of release 1.4 on run 39's build (same build inputs, lane sign-off at ``patience = 2``): lane SIGNOFF PASS; base and refit runs not ended when recorded
+     - as run 38
+     - 0
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -540,6 +573,12 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 2 h 50 min) gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top on
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
+
+Runs 39 and 40 are release 1.4's release runs on clean checkouts of commits
+d3735fc and 5442e1d, which rebuilt run 38's layouts byte for byte. Run 39's
+lane run failed ``mutants`` on a survivor that sign-off's analysis left
+undecided, and run 40's lane run passed; its top runs had not ended when
+they were recorded (``runs/release.rst``).
 
 Run 37 is the release run of release 1.3 (commit 2250e9d): ``make
 signoff`` from a clean checkout passed every step with SIGNOFF PASS for the

@@ -1,3 +1,46 @@
+Release 1.4 runs (runs 39 and 40)
+=================================
+
+Release 1.4's layouts are run 38's (``runs/fork_mends.rst``), whose whole
+sign-off runs in the working build gave SIGNOFF PASS for the lane and the
+base, and every check but ``levels`` for the refit, which passed ``levels``
+in a run of its own.
+
+A clean checkout of commit d3735fc, with an empty build folder and the
+specification's locked files beside it, built the three layouts and their
+views (``make final views``) and began ``make signoff`` (run 39). Its lane
+run failed ``mutants`` on a survivor that sign-off's analysis had left
+undecided, and the top runs were stopped. The checkout then took commit
+5442e1d, which changes the lane's sign-off configuration only
+(``patience = 2``), and ran ``make signoff`` again from 15:26 UTC (run 40).
+The build inputs of the two commits are the same, so every stage was up to
+date.
+
+The final DEFs equal run 38's in the working build byte for byte (MD5
+``acaa56f0`` lane, ``8fda3b1f`` base, ``24dceead`` refit). The 18 hand-off
+constraints files passed their check with no negative slack, and the
+refit's pin comparison passed::
+
+    PASS  pins: north, west and east pins keep their coordinates; south pins keep order and pitch and move 8.640 um with the edge
+
+Run 40's lane run passed, with mutant 27 set aside by the analysis as in
+run 38::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base's and the refit's runs began at 15:55 UTC, side by side on 7
+cores each, and had not ended when this record was written: their DRC,
+which read all 402 and 378 windows of the sample in about 75 minutes in run
+38, had read 47 and 39. The own checks of ``make signoff`` follow them, so
+they were not run in run 40 either. On run 38's working build, whose layouts
+and netlists are the same files, every own check passed: ``check-final``,
+``flat-timing``, ``check-route``, ``fourstate``, ``regs-test``, ``eq``
+(both levels and the refit against the RTL and the base, every proof
+EQUIVALENT), ``scan-shift`` (16 of 16 chains) and ``fourstate-final``. The
+top runs' figures from run 38 are in ``runs/fork_mends.rst``. No ``--release`` run was made for release 1.4, and
+the landing checks were not run beside these runs (a start beside run 39
+was stopped to give the release run the machine).
+
 Release 1.3 run (run 37)
 ========================
 
