@@ -525,7 +525,7 @@ floorplan was then taken into the repository (commit ec2a7e8).
    * - 40
      - 5442e1d
      - ``cabac_lane``, ``afyon_cabac``, base and refit
-     - release run of release 1.4 on run 39's build (same build inputs, lane sign-off at ``patience = 2``): lane SIGNOFF PASS; base and refit runs not ended when recorded
+     - release run of release 1.4 on run 39's build (same build inputs, lane sign-off at ``patience = 2``): lane SIGNOFF PASS; base and refit runs stopped in DRC to run the landing checks
      - as run 38
      - 0
      - as run 38
@@ -577,8 +577,8 @@ the refit's record check for want of its rows in ``runs/signoff.csv``.
 Runs 39 and 40 are release 1.4's release runs on clean checkouts of commits
 d3735fc and 5442e1d, which rebuilt run 38's layouts byte for byte. Run 39's
 lane run failed ``mutants`` on a survivor that sign-off's analysis left
-undecided, and run 40's lane run passed; its top runs had not ended when
-they were recorded (``runs/release.rst``).
+undecided, and run 40's lane run passed; its top runs were stopped before
+they ended (``runs/release.rst``).
 
 Run 37 is the release run of release 1.3 (commit 2250e9d): ``make
 signoff`` from a clean checkout passed every step with SIGNOFF PASS for the

@@ -29,17 +29,32 @@ run 38::
     SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The base's and the refit's runs began at 15:55 UTC, side by side on 7
-cores each, and had not ended when this record was written: their DRC,
-which read all 402 and 378 windows of the sample in about 75 minutes in run
-38, had read 47 and 39. The own checks of ``make signoff`` follow them, so
-they were not run in run 40 either. On run 38's working build, whose layouts
+cores each, and were stopped at 16:25 UTC, before they ended, to give the
+machine to the landing checks of the release commit. Their DRC, which read
+all 402 and 378 windows of the sample in about 75 minutes in run 38, had
+read 89 and 78, and no check had failed. The own checks of ``make signoff``
+follow them, so they were not run in run 40 either. On run 38's working build, whose layouts
 and netlists are the same files, every own check passed: ``check-final``,
 ``flat-timing``, ``check-route``, ``fourstate``, ``regs-test``, ``eq``
 (both levels and the refit against the RTL and the base, every proof
 EQUIVALENT), ``scan-shift`` (16 of 16 chains) and ``fourstate-final``. The
-top runs' figures from run 38 are in ``runs/fork_mends.rst``. No ``--release`` run was made for release 1.4, and
-the landing checks were not run beside these runs (a start beside run 39
-was stopped to give the release run the machine).
+top runs' figures from run 38 are in ``runs/fork_mends.rst``. No ``--release`` run was made for release 1.4. A
+start of the landing checks beside run 39 was stopped to give the release
+run the machine.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean checkout of commit 42ed424 with an empty ``HOME``,
+from 16:25 UTC, passed its first seven steps: the lane's function sign-off
+(313 s), the top's (928 s), the testbench (155 s), the ``COPIES`` runs
+(760 s), ``fourstate`` and ``regs-test``. Its layout steps were still
+running when this record was written. The steps after them were run as
+separate commands on run 38's build, which holds the same layouts, and
+passed: ``check-route``, ``eq``, ``check-floorplan``, ``check-final``,
+``flat-timing``, ``scan-shift``, ``fourstate-final``, ``lane-early`` and
+``top-early``.
+
 
 Release 1.3 run (run 37)
 ========================
