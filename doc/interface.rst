@@ -443,9 +443,10 @@ The register port uses a four-phase handshake on ``clk_reg``:
 #. The block drops ``reg_ack``. A new request may start once ``reg_ack`` is 0.
 
 At the rated clocks (200 MHz and 1.2 GHz), ``reg_ack`` rises at the fourth
-rising edge of ``clk_reg`` after ``reg_req`` rises, or at the sixth when
-``reg_req`` rises in the cycle in which the previous access's ``reg_ack``
-fell, because that acknowledge must first clear its synchronizer. A
+rising edge of ``clk_reg`` after ``reg_req`` rises, at the fifth when
+``reg_req`` rises in the cycle after the one in which the previous access's
+``reg_ack`` fell, and at the sixth when it rises in that cycle, because that
+acknowledge must first clear its synchronizer. A
 synchronizer that resolves a cycle late adds one edge in each direction, so
 ``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``reg_req``. A requester
 that drops ``reg_req`` as soon as it sees ``reg_ack`` finds ``reg_ack`` at 0
