@@ -43,14 +43,14 @@ afyon_cabac-refit,bench_latency_cycles,20
 afyon_cabac-refit,cell_area_um2,1823.56
 afyon_cabac-refit,core_area_um2,185453
 afyon_cabac-refit,die_area_um2,186891
-afyon_cabac-refit,energy_pj,3.76625
+afyon_cabac-refit,energy_pj,114.968
 afyon_cabac-refit,excepted_endpoints,1018
 afyon_cabac-refit,exceptions,26
 afyon_cabac-refit,hold_slack_ns,0.010408
 afyon_cabac-refit,logic_energy_pj,3.76625
 afyon_cabac-refit,max_delays_ns,0.833
 afyon_cabac-refit,period_ns,0.833
-afyon_cabac-refit,power_mw,4.52131
+afyon_cabac-refit,power_mw,138.017
 afyon_cabac-refit,setup_slack_ns,0.018696
 afyon_cabac-refit,synth_cells,4729
 afyon_cabac-refit,timed_endpoints,13772
