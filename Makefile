@@ -206,6 +206,10 @@ scan-shift: $(BUILD)/$(LANE_LEVEL)/final/$(LANE_LEVEL).v $(BUILD)/$(TOP_LEVEL)/f
 # if any of them failed.
 SIGNOFF_JOBS ?= 7
 LANE_SIGNOFF_JOBS ?= 14
+
+# Set SIGNOFF_FLAGS=--release to judge every level at the release bars
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_STEPS := signoff-lane signoff-revisions check-final flat-timing scan-shift fourstate regs-test fourstate-final eq check-route
 
 signoff:
@@ -219,13 +223,13 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-lane:
-	signoff run signoff/$(LANE_LEVEL).toml -j $(LANE_SIGNOFF_JOBS)
+	signoff run signoff/$(LANE_LEVEL).toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-refit:
-	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL).toml -D revision=refit -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Both revisions side by side, each on SIGNOFF_JOBS cores
 signoff-revisions:
