@@ -533,6 +533,28 @@ floorplan was then taken into the repository (commit ec2a7e8).
      - 0
      - as run 38
      - `release <release.rst>`_
+   * - 41
+     - 36f94d9
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - clean checkout, ``make signoff``: lane and base SIGNOFF PASS, refit failed ``record`` on its power rows, which run 38 wrote before the lane's run had ended; every own check passed; lane ``--release`` SIGNOFF PASS
+     - as run 38 (final DEFs byte for byte equal)
+     - 0
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - `release <release.rst>`_
+   * - 42
+     - ec5db5d
+     - ``cabac_lane``, ``afyon_cabac``, base and refit
+     - release 1.4 release run: clean checkout, ``make signoff SIGNOFF_FLAGS=--release`` passed every step with SIGNOFF PASS and ``release`` true for all three; landing checks 19 of 19
+     - as run 38 (final DEFs byte for byte equal)
+     - 0
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - `release <release.rst>`_
 
 Run 13 rebuilt both levels from a clean build folder after the router's own
 options moved from the flow scripts into ``tools/pnr_hooks.tcl``. Its final
@@ -574,11 +596,15 @@ An earlier ``make signoff`` from a clean checkout of commit 99feddb (about
 two ``tool:`` items of the scan stitching, which run 17 removed, and failed
 the refit's record check for want of its rows in ``runs/signoff.csv``.
 
-Runs 39 and 40 are release 1.4's release runs on clean checkouts of commits
-d3735fc and 5442e1d, which rebuilt run 38's layouts byte for byte. Run 39's
-lane run failed ``mutants`` on a survivor that sign-off's analysis left
-undecided, and run 40's lane run passed; its top runs were stopped before
-they ended (``runs/release.rst``).
+Run 42 is the release run of release 1.4 (commit ec5db5d): ``make signoff``
+from a clean checkout at the release bars passed every step, with SIGNOFF
+PASS and ``release`` true for the lane, the base and the refit
+(``runs/release.rst``). Run 41,
+on commit 36f94d9, failed only the refit's ``record`` check, on power rows
+that run 38 had written before the lane's run ended. Runs 39 and 40, on
+commits d3735fc and 5442e1d, rebuilt the same layouts byte for byte. Run
+39's lane run failed ``mutants`` on a survivor that sign-off's analysis left
+undecided, and run 40's top runs were stopped before they ended.
 
 Run 37 is the release run of release 1.3 (commit 2250e9d): ``make
 signoff`` from a clean checkout passed every step with SIGNOFF PASS for the

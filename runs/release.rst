@@ -1,5 +1,109 @@
-Release 1.4 runs (runs 39 and 40)
-=================================
+Release 1.4 release run (runs 41 and 42)
+========================================
+
+Release 1.4 is declared on run 42. Its layouts are run 38's
+(``runs/fork_mends.rst``), and every clean checkout below rebuilt them byte
+for byte (final DEF MD5 ``acaa56f0`` lane, ``8fda3b1f`` base, ``24dceead``
+refit).
+
+Run 41: the refit's record rows
+-------------------------------
+
+A clean checkout of commit 36f94d9, with an empty build folder and the
+specification's locked files beside it, ran ``make signoff`` (``THREADS=8``)
+from 19:18 to 21:23 UTC. ``make final views`` took 11 minutes, the lane's
+whole run 23 minutes and the two top runs side by side 84 minutes, most of
+it DRC. The 18 hand-off constraints files passed their check, and the
+refit's pin comparison passed. The lane and the base passed, and the refit
+failed one check::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  record       19 of 21 items passed, 0 s
+            fail energy_pj: 114.97, recorded as 3.7662 (within 0.0753)
+            fail power_mw: 138.02, recorded as 4.5213 (within 0.0904)
+    SIGNOFF FAIL afyon_cabac-refit (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+    make signoff: failed: signoff-revisions
+
+The refit's rows in ``runs/signoff.csv`` came from its whole run in run 38,
+which started before the lane's run had ended. That run found no lane
+power to count, so it recorded the top's own logic alone (4.52 mW) as the
+block's power. Every other figure of the three runs equals run 38's, and
+the refit's IR drop, which also counts the lanes, is now 0.69% (0.40% in
+run 38). A run of the refit's ``size``, ``placement``, ``slack``,
+``bench``, ``power`` and ``goals`` checks with ``--record`` on this build
+renewed the rows, and only the two failing ones changed (114.968 pJ and
+138.017 mW, commit f652a19).
+
+Every own check of run 41 passed: ``check-final``, ``flat-timing`` (its
+reports equal run 38's but for run times), ``scan-shift`` (16 of 16
+chains), ``fourstate``, ``regs-test`` (its eight mutants caught),
+``fourstate-final``, ``eq`` (every proof EQUIVALENT) and ``check-route``.
+The lane's ``--release`` run on the same build, on 3 cores beside the top
+runs, passed with ``release`` true and mutant 27 set aside by the analysis
+as in run 38::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 42: ``make signoff`` at the release bars
+--------------------------------------------
+
+``make signoff`` now passes ``SIGNOFF_FLAGS`` to each sign-off run (commit
+ec5db5d), so one run can judge every level at the release bars. A clean
+checkout of that commit ran ``make signoff SIGNOFF_FLAGS=--release`` from
+21:38 to 23:26 UTC, 108 minutes, with the landing checks beside it in
+another clean checkout. Every sign-off run gave SIGNOFF PASS with ``release`` true, and
+every own check passed::
+
+    SIGNOFF PASS cabac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS afyon_cabac-refit: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS afyon_cabac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: every step passed
+
+================ ====== ============================ =================
+Configuration    Cores  Mutants (all, control)       DRC windows read
+================ ====== ============================ =================
+``cabac_lane``   14     26 of 30, 14 of 20           37 of 182
+``afyon_cabac``  7      30 of 30, 17 of 20           402 of 2,006
+refit            7      30 of 30, 17 of 20           378 of 1,888
+================ ====== ============================ =================
+
+The lane's analysis set mutant 27 aside again, with the landing checks
+running beside it. Each run's figures equal run 41's but for simulation
+times, and so equal run 38's except the refit's power, which now counts
+the lanes. These are the README's release 1.4 figures:
+
+=================================== =================================
+Sign-off figure                     Run 42
+=================================== =================================
+Lane setup at SS, hold at FF        +27.7 ps, +2.4 ps
+Base setup at SS, hold at FF        +16.4 ps, +11.5 ps
+Refit setup at SS, hold at FF       +18.7 ps, +10.4 ps
+Block energy a cycle (base, refit)  114.969 pJ, 114.968 pJ (138.02 mW)
+Top IR drop (base and refit)        0.69%
+=================================== =================================
+
+The own checks gave the same results as run 41 on the same files:
+``check-final`` (SLVT 11.1% of the lane's cells, 6.3% of the top's own,
+10.9% of all levels), ``flat-timing`` (setup +16.9 ps, hold +3.1 ps in
+both revisions), ``scan-shift`` (16 of 16 chains), ``fourstate``,
+``regs-test``, ``fourstate-final``, ``eq`` (both levels and the refit
+against the RTL and against the base, every proof EQUIVALENT) and
+``check-route`` on all three layouts. DRC read the default window sample
+only; no other seed was drawn.
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean checkout of commit ec5db5d with an empty ``HOME``,
+at a lower scheduling priority beside run 42, from 21:38 to 23:27 UTC:
+19 passed, 0 failed, in 6,522 s on 8 threads. The top's function sign-off
+took 1,573 s, the ``COPIES`` regression 2,229 s, the route step 273 s and
+flat timing 487 s.
+
+
+Release 1.4, first release runs (runs 39 and 40)
+=================================================
 
 Release 1.4's layouts are run 38's (``runs/fork_mends.rst``), whose whole
 sign-off runs in the working build gave SIGNOFF PASS for the lane and the
@@ -38,7 +142,7 @@ and netlists are the same files, every own check passed: ``check-final``,
 ``flat-timing``, ``check-route``, ``fourstate``, ``regs-test``, ``eq``
 (both levels and the refit against the RTL and the base, every proof
 EQUIVALENT), ``scan-shift`` (16 of 16 chains) and ``fourstate-final``. The
-top runs' figures from run 38 are in ``runs/fork_mends.rst``. No ``--release`` run was made for release 1.4. A
+top runs' figures from run 38 are in ``runs/fork_mends.rst``. No ``--release`` run was made in runs 39 and 40. A
 start of the landing checks beside run 39 was stopped to give the release
 run the machine.
 
